@@ -5,8 +5,11 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 BUILD ?= build
 
-# Placement repeats only at a fixed thread count.
+# Placement repeats only at a fixed thread count. The bank runs on seven
+# threads and the top on eight, so that both fit the machine's fifteen
+# cores side by side.
 NUM_CORES := 8
+BANK_CORES := 7
 
 FLOW_DIR := $(CURDIR)/flow
 BANK := $(BUILD)/tsu_bank
@@ -16,6 +19,8 @@ include flow/synth.mk
 
 STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+BANK_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BANK_CORES) \
+  $(OPENROAD) -exit -no_init -threads $(BANK_CORES)
 
 # GDS from the final DEF and the kit's cell layouts, by KLayout. The SRAM
 # abstract has no layout of its own, so its cell stays empty.
@@ -28,6 +33,8 @@ KIT_GDS := $(foreach flavor,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.g
 define stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(abspath $(3)) --reference-dir $(abspath $(2))
+	@# Only the LEF files named here: the bank's folder holds two abstracts of one macro.
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(2)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram7_128x64' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(abspath $(2))/final.def \
 	  -rd in_files="$(abspath $(4))" -rd seal_file="" -rd out_file=$(abspath $(2))/final.gds \
 	  -rd tech_file=$(abspath $(2))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/stream.log 2>&1 \
@@ -86,55 +93,63 @@ $(BANK)/1_synth.v: $(BANK)/synth.sum
 $(BANK)/floorplan.sum: $(BANK)/1_synth.v flow/scripts/bank_floorplan.tcl sdc/tsu_bank_func.sdc $(SETUP) FORCE
 	$(checksum)
 $(BANK)/2_floorplan.odb: $(BANK)/floorplan.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/2_floorplan.log flow/scripts/bank_floorplan.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/2_floorplan.log flow/scripts/bank_floorplan.tcl
 
 $(BANK)/pdn.sum: $(BANK)/2_floorplan.odb flow/scripts/bank_pdn.tcl $(SETUP) FORCE
 	$(checksum)
 $(BANK)/3_pdn.odb: $(BANK)/pdn.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/3_pdn.log flow/scripts/bank_pdn.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/3_pdn.log flow/scripts/bank_pdn.tcl
 
 $(BANK)/scan.sum: $(BANK)/3_pdn.odb flow/scripts/scan_swap.tcl flow/scripts/scan.tcl $(SETUP) FORCE
 	$(checksum)
 $(BANK)/4_scan.odb: $(BANK)/scan.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/4_scan.log flow/scripts/scan_swap.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/4_scan.log flow/scripts/scan_swap.tcl
+
+# The abstract from global placement carries the bank's final outline and
+# pins, so the top's floorplan and placement need not wait for the bank's
+# layout; the views stage checks it against the final abstract.
+$(BANK)/abstract.sum: $(BANK)/5_gplace.odb flow/scripts/bank_abstract.tcl flow/scripts/checks.tcl FORCE
+	$(checksum)
+$(BANK)/tsu_bank_abstract.lef: $(BANK)/abstract.sum
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/abstract.log flow/scripts/bank_abstract.tcl
 
 $(BANK)/gplace.sum: $(BANK)/4_scan.odb flow/scripts/place_global.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/5_gplace.odb: $(BANK)/gplace.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/5_gplace.log flow/scripts/place_global.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/5_gplace.log flow/scripts/place_global.tcl
 
 $(BANK)/place.sum: $(BANK)/5_gplace.odb flow/scripts/place_detail.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/6_place.odb: $(BANK)/place.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/6_place.log flow/scripts/place_detail.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/6_place.log flow/scripts/place_detail.tcl
 
 $(BANK)/cts.sum: $(BANK)/6_place.odb flow/scripts/cts.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/7_cts.odb: $(BANK)/cts.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/7_cts.log flow/scripts/cts.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/7_cts.log flow/scripts/cts.tcl
 
 $(BANK)/grt.sum: $(BANK)/7_cts.odb flow/scripts/global_route.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/8_grt.odb: $(BANK)/grt.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/8_grt.log flow/scripts/global_route.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/8_grt.log flow/scripts/global_route.tcl
 
 $(BANK)/route.sum: $(BANK)/8_grt.odb flow/scripts/detail_route.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/9_route.odb: $(BANK)/route.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/9_route.log flow/scripts/detail_route.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/9_route.log flow/scripts/detail_route.tcl
 
 $(BANK)/9_route.spef: $(BANK)/9_route.odb flow/scripts/extract.tcl
-	DATABASE=$(BANK)/9_route.odb SPEF=$@ $(BANK_ENV) $(STAGE) -log $(BANK)/extract.log flow/scripts/extract.tcl
+	DATABASE=$(BANK)/9_route.odb SPEF=$@ $(BANK_ENV) $(BANK_STAGE) -log $(BANK)/extract.log flow/scripts/extract.tcl
 
 $(BANK)/eco.sum: $(BANK)/9_route.odb $(BANK)/9_route.spef flow/scripts/eco.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/10_eco.odb: $(BANK)/eco.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/10_eco.log flow/scripts/eco.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/10_eco.log flow/scripts/eco.tcl
 
 $(BANK)/finish.sum: $(BANK)/10_eco.odb flow/scripts/finish.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v &: $(BANK)/finish.sum
-	$(BANK_ENV) $(STAGE) -log $(BANK)/finish.log flow/scripts/finish.tcl
+	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/finish.log flow/scripts/finish.tcl
 
 $(BANK)/final.gds: $(BANK)/final.def
 	$(call stream,tsu_bank,$(BANK),$(KIT_LEFS) $(KIT_LEF)/fakeram7_128x64.lef,$(KIT_GDS))
@@ -145,9 +160,17 @@ BANK_LAYOUT ?= $(BANK)/final.odb
 $(BANK)/views.sum: $(BANK_LAYOUT) flow/scripts/bank_views.tcl sdc/tsu_bank_func.sdc $(SETUP) FORCE
 	$(checksum)
 $(BANK)/tsu_bank.lef $(BANK)/tsu_bank_slow.lib $(BANK)/tsu_bank_typical.lib $(BANK)/tsu_bank_fast.lib &: $(BANK)/views.sum
-	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=slow $(STAGE) -log $(BANK)/views_slow.log flow/scripts/bank_views.tcl
-	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=typical $(STAGE) -log $(BANK)/views_typical.log flow/scripts/bank_views.tcl
-	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=fast $(STAGE) -log $(BANK)/views_fast.log flow/scripts/bank_views.tcl
+	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=slow $(BANK_STAGE) -log $(BANK)/views_slow.log flow/scripts/bank_views.tcl
+	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=typical $(BANK_STAGE) -log $(BANK)/views_typical.log flow/scripts/bank_views.tcl
+	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=fast $(BANK_STAGE) -log $(BANK)/views_fast.log flow/scripts/bank_views.tcl
+	$(PYTHON_EXE) scripts/lef_pins_match.py tsu_bank $(BANK)/tsu_bank_abstract.lef $(BANK)/tsu_bank.lef
+
+# The check's failing case: the final abstract with the clock pin moved.
+.PHONY: abstract-check-broken
+abstract-check-broken: $(BANK)/tsu_bank.lef
+	@mkdir -p $(BUILD)/checks
+	sed -E '/^ *PIN clk$$/,/END clk/ s/RECT +([0-9.]+)/RECT 1.000/' $< > $(BUILD)/checks/tsu_bank_moved.lef
+	! $(PYTHON_EXE) scripts/lef_pins_match.py tsu_bank $(BANK)/tsu_bank_abstract.lef $(BUILD)/checks/tsu_bank_moved.lef
 
 # ---------------------------------------------------------------- top
 
@@ -182,7 +205,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.sum
 	perl -0pe 's/\btsu_bank #\((?:[^()]|\([^()]*\))*\)\s*/tsu_bank /g' \
 	  $(BUILD)/flow-tsu_top/results/asap7/tsu_top/base/1_2_yosys.v > $@
 
-$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(BANK)/tsu_bank.lef flow/scripts/top_floorplan.tcl sdc/tsu_top_func.sdc $(SETUP) FORCE
+$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(BANK)/tsu_bank_abstract.lef flow/scripts/top_floorplan.tcl sdc/tsu_top_func.sdc $(SETUP) FORCE
 	$(checksum)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/2_floorplan.log flow/scripts/top_floorplan.tcl

@@ -2,6 +2,8 @@
 include = ["signoff/tsu_top.limits.toml", "signoff/tsu_top_bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "ctl_clk"]]
+# The top holds eight banks flat: every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/tsu_top/1_synth.v"

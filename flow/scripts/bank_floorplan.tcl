@@ -82,20 +82,35 @@ source $platform/openRoad/make_tracks.tcl
 # Ways 0 and 1 stand in the west column, mirrored so that their pins face
 # the centre, and ways 2 and 3 in the east column. Each column hangs from
 # the north edge, away from the pins on the south edge, with its top on the
-# 0.048 um M4 pitch so that every SRAM pin lands on a track.
+# 0.048 um M4 pitch so that every SRAM pin lands on a track. The SRAMs of
+# a column stand 0.144 um apart: their M4 obstruction is wide metal, which
+# needs 0.072 um to any wire, and the first read data pin lies 0.048 um from
+# the lower edge, so abutted SRAMs left six spacing markers at those pins
+# (R20). The gaps are closed to routing on the SRAMs' layers, since a wire
+# there would stand as close to both.
 set column_top [expr {0.048 * floor(($margin_y + $height) / 0.048)}]
+set sram_gap 0.144
 set ordered [lsort -dictionary [lmap inst $srams {$inst getName}]]
 foreach name $ordered {
   set index [lsearch -exact $ordered $name]
   set column [expr {$index / 4}]
   set row [expr {$index % 4}]
-  set y [expr {$column_top - ($row + 1) * $sram_height}]
+  set y [expr {$column_top - ($row + 1) * $sram_height - $row * $sram_gap}]
   if {$column == 0} {
     place_macro -macro_name $name -location [list $margin_x $y] -orientation MY
   } else {
     place_macro -macro_name $name -location [list [expr {$margin_x + $width - $sram_width}] $y] -orientation R0
   }
   puts "floorplan: $name in the [lindex {west east} $column] column, row $row"
+  if {$row > 0} {
+    set x0 [expr {$column == 0 ? $margin_x : $margin_x + $width - $sram_width}]
+    set gap_box [lmap value [list $x0 [expr {$y + $sram_height}] [expr {$x0 + $sram_width}] [expr {$y + $sram_height + $sram_gap}]] {
+      expr {int(round($value * $dbu))}
+    }]
+    foreach layer {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$gap_box
+    }
+  }
 }
 
 # rows, keep-outs and taps
@@ -117,9 +132,14 @@ foreach inst $srams {
 # signal pins
 # Every signal pin is on the south edge, which faces the spine in both rows
 # of the top, on M3 at every fourth track, with the clock in the middle.
-place_pin -pin_name clk -layer M3 -location [list [expr {$margin_x + $width / 2}] 0] -pin_size {0.018 0.144}
+# The clock pin stands on an M3 track (offset 0.009 um, pitch 0.036 um),
+# with no other pin within four tracks: off the track, it stood 0.009 um
+# from scan_in[9] (R20).
+set clk_x [expr {0.009 + 0.036 * round(($margin_x + $width / 2 - 0.009) / 0.036)}]
+place_pin -pin_name clk -layer M3 -location [list $clk_x 0] -pin_size {0.018 0.144}
 place_pins -hor_layers M4 -ver_layers M3 -min_distance 4 -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude top:*
+  -exclude left:* -exclude right:* -exclude top:* \
+  -exclude bottom:[format %.3f [expr {$clk_x - 0.144}]]-[format %.3f [expr {$clk_x + 0.144}]]
 
 check_macros
 write_db $build_dir/2_floorplan.odb

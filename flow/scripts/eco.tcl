@@ -83,9 +83,13 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-# Repair the last setup and hold misses on the extracted wires.
-repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin 5
+# Repair the last setup and hold misses on the extracted wires, in the
+# bank. The top's repair at global routing took over an hour for its hold
+# misses alone (R28), so its ECO buffers the ports only.
+if {$level eq "tsu_bank"} {
+  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
+  repair_timing -hold -hold_margin 5
+}
 
 # Free the new and resized cells alone, legalize them, then free the rest,
 # and reroute every net whose pins moved or changed.
@@ -130,6 +134,23 @@ if {$level eq "tsu_bank"} {
   }
   filler_placement $fill_cells
   global_connect
+}
+# In the bank, route every signal net again from its global route: with
+# the decaps placed back among the old wires, destroying only the touched
+# nets' wires left the router without an access point on a pin of an
+# untouched net, ten minutes in (DRT-1231, R23). The guides keep each
+# net's course. The top has no decaps to put back, and its touched nets
+# alone are routed again.
+if {$level eq "tsu_bank"} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: wires of $rerouted nets taken up for routing again"
 }
 set reports $build_dir/reports
 detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt -droute_end_iter 30

@@ -15,6 +15,22 @@ if {$level eq "tsu_top"} {
   filler_placement $fill_cells
 }
 
+# Take out the bank's routing obstructions, which closed the gaps between
+# stacked SRAMs to the router and draw nothing. The router counts them as
+# wide metal, so it marked the wire on each upper SRAM's first read data
+# pin, 0.048 um above the gap, against them (six markers in R26); that wire
+# stands 0.192 um from the lower SRAM, beyond the 0.072 um that wide metal
+# needs.
+if {$level eq "tsu_bank"} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  puts "finish: $removed routing obstructions taken out"
+}
+
 # Connect every supply pin and check the result.
 global_connect
 check_placement -verbose

@@ -29,12 +29,30 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $legal_reach
 
 # Free scan_en, which the functional SDC holds at 0, so that repair buffers
-# its net to every scan flop and clock gate.
+# its net to every scan flop and clock gate, and buffer it on placement
+# estimates ahead of the first route: at the top the unbuffered net reached
+# 10,510 pins, and the router's first pass left overflow that fifty extra
+# passes did not clear (R22).
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
+detailed_placement -max_displacement $legal_reach
 
 # route
-# A quarter of each layer's tracks is held back for the detailed router.
-set_global_routing_layer_adjustment M2-$max_layer 0.25
+# A quarter of each layer's tracks is held back for the detailed router in
+# the bank. At the top, the spine carries every east-west bus on M2, M4 and
+# M6, and over the banks M6 is the only horizontal layer, with the supply's
+# via stacks from M5 to M8 closing it under each M8 strap. With a quarter
+# held back on every layer, the first route left 8,797 gcell edges over
+# capacity there, and the extra passes stalled (R22, R25); with 0.2 on M2
+# and M3, 0.1 on M4 and M5 and none on M6 and M7, it cleared in ten passes.
+if {$level eq "tsu_bank"} {
+  set_global_routing_layer_adjustment M2-$max_layer 0.25
+} else {
+  foreach {layer adjustment} {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.0 M7 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Mend slew and capacitance, then setup and hold, on the routed estimate.

@@ -26,10 +26,14 @@ foreach group [$block getGroups] {
 set density 0.60
 global_placement -skip_io -density $density
 
-# Put the bank's pins where its cells want them along the south edge.
+# Put the bank's pins where its cells want them along the south edge,
+# four tracks or more from the clock pin, which the floorplan fixed.
 if {$level eq "tsu_bank"} {
+  set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   place_pins -hor_layers M4 -ver_layers M3 -min_distance 4 -min_distance_in_tracks \
-    -exclude left:* -exclude right:* -exclude top:*
+    -exclude left:* -exclude right:* -exclude top:* \
+    -exclude bottom:[format %.3f [expr {$clk_x - 0.144}]]-[format %.3f [expr {$clk_x + 0.144}]]
 }
 
 # Move each fenced cell to the nearest point of its fence, and hold it

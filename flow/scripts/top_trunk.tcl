@@ -104,7 +104,107 @@ proc build_trunk {} {
   }
   set ::tap_nets $tap_nets
   set ::tap_positions $taps
+  strengthen_clock_gates
+  clone_clock_gates 24
   return [lmap net $tap_nets {$net getName}]
+}
+
+# Split the registers of each clock gate into groups of at most $size by
+# halving them along their longer spread, and give every group after the
+# first a copy of the gate at its centre, on the same enable and test
+# enable. The tree builder then hangs a small subtree below each copy, and
+# clocks it ahead of its registers by little more than the gate's own
+# delay. A gate that drives anything but registers is left alone.
+proc split_by_place {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 0 : 1}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+proc clone_clock_gates {size} {
+  set block [ord::get_db_block]
+  set gates 0
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set members {}
+    set clean 1
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        set clean 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members [list $x $y $iterm]
+    }
+    if {!$clean || [llength $members] <= $size} continue
+    set groups [split_by_place $members $size]
+    set enable [[$gate findITerm ENA] getNet]
+    set test [[$gate findITerm SE] getNet]
+    set clock [[$gate findITerm CLK] getNet]
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$copies]
+      set net [odb::dbNet_create $block clock_gate_copy_${copies}_net]
+      $net setSigType CLOCK
+      incr copies
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member x y iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm CLK] connect $clock
+      [$copy findITerm GCLK] connect $net
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test
+    }
+    # The gate itself moves to the centre of the first group.
+    set sum_x 0
+    set sum_y 0
+    foreach member [lindex $groups 0] {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+    incr gates
+  }
+  global_connect
+  puts "trunk: $gates clock gates split into groups of $size registers or fewer, $copies copies added ([clock format [clock seconds] -format %T])"
+}
+
+# Make every clock gate the kit's strongest plain ICG. The tree builder
+# clocks a gate ahead of its registers by the delay below it, and an ICGx1
+# driving its subtree's first buffer across its unit took up to 163 ps of
+# that, 50 to 330 ps in all; the enable registers are clocked with the
+# other registers, so each gate's enable path lost the same, and 43 of 268
+# gates missed setup by up to 191 ps (R21).
+proc strengthen_clock_gates {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} $name -> flavor]} continue
+    $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_$flavor]
+    incr count
+  }
+  puts "trunk: $count clock gates are now ICGx5 ([clock format [clock seconds] -format %T])"
 }
 
 # Hang each bank pair's clock pins on its tap, ahead of the tree below it,
@@ -150,7 +250,7 @@ proc hang_banks {} {
   }
   set pins [expr {$pins / [llength $::bank_clock_pins]}]
   set missing [expr {$pins + $insertion - $registers}]
-  puts [format "trunk: bank pins at %.1f ps, bank insertion %.1f ps, top registers at %.1f ps, %.1f ps apart" $pins $insertion $registers $missing]
+  puts [format "trunk: bank pins at %.1f ps, bank insertion %.1f ps, top registers at %.1f ps, %.1f ps apart (%s)" $pins $insertion $registers $missing [clock format [clock seconds] -format %T]]
   set step 24.0
   set count [expr {int(round(abs($missing) / $step))}]
   foreach net $::tap_nets column {0 1 2 3} {
@@ -188,7 +288,7 @@ proc match_control_clock {} {
   estimate_parasitics -placement
   set core [mean_clock_arrival clk slow]
   set control [mean_clock_arrival ctl_clk slow]
-  puts [format "trunk: mean arrival clk %.1f ps, ctl_clk %.1f ps" $core $control]
+  puts [format "trunk: mean arrival clk %.1f ps, ctl_clk %.1f ps (%s)" $core $control [clock format [clock seconds] -format %T]]
   if {$control >= $core - 5} return
   set added 0
   insert_buffer -net ctl_clk -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ctl_clk_delay_[incr added]
@@ -231,6 +331,6 @@ proc match_control_clock {} {
   }
   detailed_placement -max_displacement $legal_reach
   estimate_parasitics -placement
-  puts [format "trunk: mean arrival clk %.1f ps, ctl_clk %.1f ps with %d delay buffers" \
-    [mean_clock_arrival clk slow] [mean_clock_arrival ctl_clk slow] $added]
+  puts [format "trunk: mean arrival clk %.1f ps, ctl_clk %.1f ps with %d delay buffers (%s)" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival ctl_clk slow] $added [clock format [clock seconds] -format %T]]
 }
