@@ -3,15 +3,15 @@ tsu_bank,bench_inv_interval_cycles,1.395
 tsu_bank,bench_inv_latency_cycles,12
 tsu_bank,bench_lookup_latency_cycles,12
 tsu_bank,bench_sweep_cycles,140
-tsu_bank,cell_area_um2,3385.45
+tsu_bank,cell_area_um2,3413.75
 tsu_bank,core_area_um2,12294.8
 tsu_bank,die_area_um2,12510.3
 tsu_bank,excepted_endpoints,0
 tsu_bank,exceptions,2
-tsu_bank,hold_slack_ns,0.001834
+tsu_bank,hold_slack_ns,0.00518
 tsu_bank,period_ns,1.176
-tsu_bank,power_mw,23.7438
-tsu_bank,setup_slack_ns,-0.001397
+tsu_bank,power_mw,23.8077
+tsu_bank,setup_slack_ns,0.003871
 tsu_bank,synth_cells,18056
 tsu_bank,timed_endpoints,18346
-tsu_bank,wire_length_um,162023
+tsu_bank,wire_length_um,162589

@@ -31,20 +31,20 @@ Each figure names the run that gave it; the runs are listed in
 
 | item | target | measured | run |
 |---|---|---|---|
-| core clock, bank | 850 MHz (1.176 ns) at SS | -1.4 ps setup, +1.8 ps hold at FF, routed, one endpoint short | R20 |
+| core clock, bank | 850 MHz (1.176 ns) at SS | +3.9 ps setup, +5.2 ps hold, routed and signed off (SIGNOFF PASS) | R26 |
 | core clock, top | 850 MHz at SS | +41.5 ps setup at placement, ideal clocks; -190.8 ps at the tree before repair (clock-gate enables); not routed | R21 |
-| by-page invalidation latency | 14 cycles | 12 cycles (RTL and both netlists) | R20 |
-| lookup hit latency | 13 cycles | 12 cycles | R20 |
-| by-page invalidation interval | 2 cycles | 1.395 cycles | R20 |
-| sweep | 300 cycles | 147 cycles at most | R20 |
-| bank size | about 24,000 cells | 18,056 cells at synthesis, 21,305 placed with taps, tree and repair | R20 |
+| by-page invalidation latency | 14 cycles | 12 cycles (RTL and both netlists) | R26 |
+| lookup hit latency | 13 cycles | 12 cycles | R26 |
+| by-page invalidation interval | 2 cycles | 1.395 cycles | R26 |
+| sweep | 300 cycles | 140 cycles at most | R26 |
+| bank size | about 24,000 cells | 18,056 cells at synthesis, 3,413.7 um2 of cells routed | R26 |
 | top size | about 17,000 cells (ceiling 34,000) | 38,983 cells at synthesis | R08 |
-| bank utilization | 52% routed | 51.4% | R20 |
+| bank utilization | 52% routed | 52% (flow report) | R26 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
 | scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, all shifted clean on the routed netlist | R23 |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R20, R24 |
 | SLVT | at most 28% of cells | bank 0.4% routed, top 2.6% at the tree | R23 |
-| bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.7 mW, 0.22% | R20 |
+| bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18 | R20 |
 | protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
 
