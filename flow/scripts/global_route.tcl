@@ -91,12 +91,20 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
+if {$level eq "tsu_bank"} {
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
 
-# Repair hold once more, since the threshold swaps of the last setup pass
-# speed up hold buffers too.
-repair_timing -hold -hold_margin 10
+  # Repair hold once more, since the threshold swaps of the last setup
+  # pass speed up hold buffers too.
+  repair_timing -hold -hold_margin 10
+} else {
+  # At the top, 6,079 endpoints missed hold, most of them scan inputs
+  # between registers of different clock gates, and the first pass of hold
+  # repair had not ended after 110 minutes (R28). Repair stops at 5% more
+  # cells, and what it leaves stands as a miss.
+  repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5
+}
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
