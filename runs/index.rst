@@ -241,6 +241,56 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - passed in 12 min 51 s
+   * - R25
+     - ``tsu_top``
+     - 65c374b
+     - global route study
+     - none
+     - none
+     - none
+     - 8,797 at the old setting, 0 after ten passes at the new
+     - none
+     - none
+   * - R26
+     - ``tsu_bank``
+     - 65c374b
+     - sign-off, SIGNOFF PASS
+     - +3.9 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0 markers, DRC passed
+     - 52%, 3,413.7 um2 of cells, 23.8 mW
+   * - R27
+     - ``tsu_top``
+     - 65c374b
+     - clock tree
+     - -428.6 ps
+     - -37,147 ps
+     - -132.4 ps
+     - none
+     - none
+     - before repair; 383 clock gate copies
+   * - R28
+     - ``tsu_top``
+     - d1a25c1
+     - global route and setup repair
+     - see record
+     - see record
+     - not repaired
+     - 0
+     - none
+     - see record
+   * - R29
+     - both
+     - d1a25c1
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - passed in 13 min 21 s
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -251,7 +301,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R15_risk_read_path.rst``, ``R16_mutants_after_tests.rst``,
 ``R17_ci_dry_run.rst``, ``R18_bank_clock_tree.rst``, ``R19_bank_global_route.rst``,
 ``R20_bank_signoff.rst``, ``R21_top_clock_tree.rst``, ``R22_top_global_route.rst``,
-``R23_bank_eco.rst`` and ``R24_ci_dry_run.rst``. R02 was the first placement of
+``R23_bank_eco.rst``, ``R24_ci_dry_run.rst``, ``R25_top_congestion.rst``,
+``R26_bank_layout_and_signoff.rst``, ``R27_top_place_and_tree.rst``,
+``R28_top_global_route.rst`` and ``R29_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

@@ -98,13 +98,11 @@ if {$level eq "tsu_bank"} {
   # Repair hold once more, since the threshold swaps of the last setup
   # pass speed up hold buffers too.
   repair_timing -hold -hold_margin 10
-} else {
-  # At the top, 6,079 endpoints missed hold, most of them scan inputs
-  # between registers of different clock gates, and the first pass of hold
-  # repair had not ended after 110 minutes (R28). Repair stops at 5% more
-  # cells, and what it leaves stands as a miss.
-  repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5
 }
+# At the top, 6,079 endpoints missed hold, most of them scan inputs between
+# registers of different clock gates. The first pass of hold repair had not
+# ended after 110 minutes, nor, held to 5% more cells and no margin, after
+# 27 (R28), so the top repairs setup alone here and its hold misses stand.
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

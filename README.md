@@ -41,7 +41,7 @@ Each figure names the run that gave it; the runs are listed in
 | top size | about 17,000 cells (ceiling 34,000) | 38,983 cells at synthesis | R08 |
 | bank utilization | 52% routed | 52% (flow report) | R26 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
-| scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, all shifted clean on the routed netlist | R23 |
+| scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, all shifted clean on the final netlist | R26 |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R20, R24 |
 | SLVT | at most 28% of cells | bank 0.4% routed, top 2.6% at the tree | R23 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
@@ -60,23 +60,26 @@ bank's core is 93.312 x 131.760 um.
 Closed: the specification, the interface and the review table; the two
 Murphi models; the whole RTL; the self-checking testbench, whose eleven
 runs pass on the RTL and on both netlists of the bank; coverage at both
-levels; the bank routed to GDS with its views, and its first whole
-sign-off run (R20), in which 23 checks pass, among them gate-level
-simulation, DRC, LVS, power and IR drop.
+levels; and the bank partition, routed to GDS with its views and signed
+off: its whole sign-off run (R26) ends in SIGNOFF PASS with all 27 checks
+passed, among them gate-level simulation, equivalence, DRC, LVS, routing,
+slack at both corners in both modes, power and IR drop. Its scan chains
+shift clean on the final netlist (12 of 12), and its routed utilization is
+51.6% by the project's own count.
 
-Open, each listed in `signoff/pending` with its figure: the bank's four
-misses in R20 (one endpoint 1.4 ps short, seven routing markers, ten ports
-without a buffer of their own, and a crossing entry since removed), whose
-routed ECO stage stops with DRT-1231 (R23); the top's tree, which clocks its
-clock gates about 270 ps ahead of the registers that drive their enables
-(R21); the top's global routing, stopped with overflow (R22), so the top has
-no routing, GDS or whole sign-off run; and so flat timing, the budgets at
-eight instances, the top's scan shift and the bus plan against a routed
-database have not run on this pass. The bus plan in `doc/bus_plan.rst` is a
-first plan generated from the placed top with global routes of its own.
-The top's size is more than twice the plan's estimate, and the bank's under
-it with the segment cache at its largest. `make signoff` stops at the bank's
-ECO stage until that is fixed.
+Open, each listed in `signoff/pending` with its figure: the top. Its tree
+now splits each clock gate into groups of 24 registers at most (R27), its
+global route clears without overflow once the upper layers hold less back
+(R25), and setup repair there leaves clock-gate enables short by tens of
+ps (R28); its hold repair did not end in the time given, so the top's hold
+misses, most of them scan inputs between registers of different clock
+gates, stand unrepaired. The top's routing, GDS and whole sign-off run, and
+with them flat timing, the budgets at eight instances, the top's scan
+shift and the bus plan against a routed database, are open; the runs/
+records say how far each got. The bus plan in `doc/bus_plan.rst` is a
+first plan generated from an earlier placement of the top with global
+routes of its own. The top's size is more than twice the plan's estimate,
+and the bank's under it with the segment cache at its largest.
 The design is not signed off.
 
 Known weaknesses: a stream of lookups to a single bank runs at four
@@ -93,10 +96,12 @@ reset sequence with idle inputs and a few transactions, and RTL simulation
 takes an unknown condition as false, so a register without a reset that
 reaches an output only through a branch can pass it. The scan shift
 simulation has no cell delays, and derives each chain's length from the
-same netlist that it shifts. The top was placed with timing views of the
-bank at global routing (its abstract is the routed one); the views of the
-routed bank joined at the tree. The bank's tree stage ran before its script
-gained its last hold pass (R18).
+same netlist that it shifts. The top was floorplanned and placed with the
+bank's abstract from global placement, which the views stage checks pin by
+pin against the final one, and timed through its tree with the views of
+the previous bank layout (R20; insertion 166.1 ps against 165.6 ps now).
+The bank's layout was made with its gap obstructions in place; the router
+marked six wires against them, which the finish stage takes out (R26).
 
 ## Building
 
@@ -121,4 +126,4 @@ of the flow is the only kit used.
 | `make images`, `make images-routed` | pictures of the placed levels and of each routed GDS |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
-and runs it; on a clean checkout it took 12 min 51 s (R24).
+and runs it; on a clean checkout it took 13 min 21 s (R29).
