@@ -1,8 +1,8 @@
 .. Generated file: do not edit.
-.. Written by scripts/bus_plan.py from the facts of scripts/bus_plan.tcl, with: make bus-plan TOP_DB=build/tsu_top/6_place.odb
+.. Written by scripts/bus_plan.py from the facts of scripts/bus_plan.tcl, with: make bus-plan TOP_DB=build/tsu_top/8_grt.odb
 
-Generated from ``build/tsu_top/6_place.odb`` with global routes of this session, parasitics estimated from global routes
-and ideal clocks, at the slow corner.
+Generated from ``build/tsu_top/8_grt.odb`` with the database's global routes, parasitics estimated from global routes
+and propagated clocks, at the slow corner.
 
 .. list-table:: Buses from the hub to the banks
    :header-rows: 1
@@ -22,41 +22,41 @@ and ideal clocks, at the slow corner.
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 180
+     - 182
      - none
-     - 1 net on M6, M7
-     - +54.3
-     - +920.9
+     - none
+     - +124.9
+     - +938.4
    * - command 1
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 1 to bank 1 (south edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 161
+     - 156
      - none
-     - 1 net on M6, M7
-     - +173.3
-     - +910.6
+     - none
+     - +163.5
+     - +747.4
    * - command 2
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 2 to bank 2 (south edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 203
+     - 210
      - none
-     - 4 nets on M6, M7
-     - -123.0
-     - +922.5
+     - 1 net on M6, M7
+     - +21.8
+     - +866.7
    * - command 3
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 3 to bank 3 (south edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 215
+     - 214
      - none
-     - 4 nets on M6, M7
-     - -148.5
-     - +903.0
+     - 1 net on M6, M7
+     - +37.1
+     - +694.7
    * - command 4
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 4 to bank 4 (north edge)
      - 152
@@ -64,39 +64,39 @@ and ideal clocks, at the slow corner.
      - 1 (station 4)
      - 181
      - none
-     - 1 net on M6, M7
-     - +55.2
-     - +923.2
+     - none
+     - +140.5
+     - +948.1
    * - command 5
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 5 to bank 5 (north edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 156
+     - 159
      - none
-     - 1 net on M6, M7
-     - +91.7
-     - +920.4
+     - none
+     - +182.2
+     - +752.1
    * - command 6
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 6 to bank 6 (north edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 201
+     - 178
      - none
-     - 4 nets on M6, M7
-     - -125.7
-     - +915.6
+     - 1 net on M6, M7
+     - +42.1
+     - +850.3
    * - command 7
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 7 to bank 7 (north edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 203
+     - 204
      - none
-     - 4 nets on M6, M7
-     - -149.8
-     - +922.7
+     - 1 net on M6, M7
+     - +8.9
+     - +744.3
    * - lookup 0
      - stations 1 to 3, u_hub, u_lkp_port to station 0 to bank 0 (south edge)
      - 44
@@ -104,39 +104,39 @@ and ideal clocks, at the slow corner.
      - 1 (station 0)
      - 113
      - none
-     - 5 nets on M6, M7
-     - +179.2
-     - +930.0
+     - none
+     - +235.0
+     - +987.5
    * - lookup 1
      - stations 0, 2, 3, u_hub, u_lkp_port to station 1 to bank 1 (south edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 79
+     - 78
      - none
-     - 4 nets on M6, M7
-     - +250.9
-     - +932.1
+     - none
+     - +325.0
+     - +769.2
    * - lookup 2
      - stations 0, 1, 3, u_hub, u_lkp_port to station 2 to bank 2 (south edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 68
+     - 62
      - none
-     - 4 nets on M6, M7
-     - +255.3
-     - +927.9
+     - none
+     - +282.8
+     - +894.3
    * - lookup 3
      - stations 0 to 2, u_hub, u_lkp_port to station 3 to bank 3 (south edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 111
+     - 117
      - none
-     - 4 nets on M6, M7
-     - +229.0
-     - +928.5
+     - none
+     - +190.2
+     - +754.3
    * - lookup 4
      - stations 5 to 7, u_hub, u_lkp_port to station 4 to bank 4 (north edge)
      - 44
@@ -144,9 +144,9 @@ and ideal clocks, at the slow corner.
      - 1 (station 4)
      - 113
      - none
-     - 4 nets on M6, M7
-     - +177.9
-     - +930.3
+     - none
+     - +271.6
+     - +973.9
    * - lookup 5
      - stations 4, 6, 7, u_hub, u_lkp_port to station 5 to bank 5 (north edge)
      - 44
@@ -154,59 +154,59 @@ and ideal clocks, at the slow corner.
      - 1 (station 5)
      - 82
      - none
-     - 4 nets on M6, M7
-     - +267.0
-     - +929.9
+     - none
+     - +335.2
+     - +783.3
    * - lookup 6
      - stations 4, 5, 7, u_hub, u_lkp_port to station 6 to bank 6 (north edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 62
+     - 55
      - none
-     - 4 nets on M6, M7
-     - +305.8
-     - +931.2
+     - none
+     - +306.8
+     - +889.8
    * - lookup 7
      - stations 4 to 6, u_hub, u_lkp_port to station 7 to bank 7 (north edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 110
+     - 115
      - none
-     - 4 nets on M6, M7
-     - +160.3
-     - +937.2
+     - none
+     - +147.5
+     - +783.7
    * - reset and settings 0
      - u_axi_regs to station 0 to bank 0 (south edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 15
+     - 14
      - none
-     - 1 net on M6, M7
-     - +600.6
-     - +993.8
+     - none
+     - +581.6
+     - +1000.0
    * - reset and settings 1
      - u_axi_regs to station 1 to bank 1 (south edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 12
+     - 9
      - none
-     - 1 net on M6, M7
-     - +657.8
-     - +956.9
+     - none
+     - +673.7
+     - +811.5
    * - reset and settings 2
      - u_axi_regs to station 2 to bank 2 (south edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 8
+     - 7
      - none
-     - 1 net on M6, M7
-     - +762.1
-     - +998.0
+     - none
+     - +768.4
+     - +923.8
    * - reset and settings 3
      - u_axi_regs to station 3 to bank 3 (south edge)
      - 4
@@ -214,49 +214,49 @@ and ideal clocks, at the slow corner.
      - 1 (station 3)
      - 7
      - none
-     - 1 net on M6, M7
-     - +585.8
-     - +968.7
+     - none
+     - +496.3
+     - +767.6
    * - reset and settings 4
      - u_axi_regs to station 4 to bank 4 (north edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 15
+     - 13
      - none
-     - 1 net on M6, M7
-     - +603.8
-     - +993.4
+     - none
+     - +585.3
+     - +997.3
    * - reset and settings 5
      - u_axi_regs to station 5 to bank 5 (north edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 15
+     - 11
      - none
-     - 1 net on M6, M7
-     - +383.2
-     - +1010.0
+     - none
+     - +585.0
+     - +816.7
    * - reset and settings 6
      - u_axi_regs to station 6 to bank 6 (north edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 9
+     - 8
      - none
-     - 1 net on M6, M7
-     - +768.9
-     - +1009.0
+     - none
+     - +740.5
+     - +934.1
    * - reset and settings 7
      - u_axi_regs to station 7 to bank 7 (north edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 8
+     - 7
      - none
-     - 1 net on M6, M7
-     - +547.9
-     - +954.5
+     - none
+     - +478.9
+     - +753.6
 
 .. list-table:: Buses from the banks to the hub
    :header-rows: 1
@@ -272,165 +272,165 @@ and ideal clocks, at the slow corner.
      - slack in (ps)
      - slack out (ps)
    * - response 0
-     - bank 0 (south edge) to station 0 to stations 1 to 3, u_hub, u_lkp_port
+     - bank 0 (south edge) to station 0 to stations 1 to 3, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 0)
      - 29
      - none
-     - 3 nets on M6, M7
-     - +1533.1
-     - -69.5
-   * - response 1
-     - bank 1 (south edge) to station 1 to stations 0, 2, 3, u_hub, u_lkp_port
-     - 80
-     - M1, M2, M3, M4, M5, M6, M7
-     - 1 (station 1)
-     - 4
      - none
-     - 2 nets on M6, M7
-     - +1526.8
-     - +10.8
+     - +612.1
+     - +16.4
+   * - response 1
+     - bank 1 (south edge) to station 1 to stations 0, 2, 3, top, u_hub, u_lkp_port
+     - 80
+     - M1, M2, M3, M4, M5, M6
+     - 1 (station 1)
+     - 0
+     - none
+     - none
+     - +770.1
+     - +86.9
    * - response 2
-     - bank 2 (south edge) to station 2 to stations 0, 1, 3, u_hub, u_lkp_port
+     - bank 2 (south edge) to station 2 to stations 0, 1, 3, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
      - 28
      - none
-     - 1 net on M6, M7
-     - +1537.9
-     - +20.0
+     - none
+     - +675.9
+     - +22.3
    * - response 3
-     - bank 3 (south edge) to station 3 to stations 0 to 2, u_hub, u_lkp_port
+     - bank 3 (south edge) to station 3 to stations 0 to 2, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 57
+     - 54
      - none
      - none
-     - +1462.4
-     - -94.9
+     - +756.6
+     - +49.5
    * - response 4
-     - bank 4 (north edge) to station 4 to stations 5 to 7, u_hub, u_lkp_port
+     - bank 4 (north edge) to station 4 to stations 5 to 7, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 29
+     - 30
      - none
      - none
-     - +1542.7
-     - +65.3
+     - +631.3
+     - +19.5
    * - response 5
-     - bank 5 (north edge) to station 5 to stations 4, 6, 7, u_hub, u_lkp_port
+     - bank 5 (north edge) to station 5 to stations 4, 6, 7, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 5)
      - 0
      - none
      - none
-     - +1520.5
-     - +73.3
+     - +732.7
+     - +50.2
    * - response 6
-     - bank 6 (north edge) to station 6 to stations 4, 5, 7, u_hub, u_lkp_port
+     - bank 6 (north edge) to station 6 to stations 4, 5, 7, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 27
+     - 28
      - none
-     - none
-     - +1532.1
-     - +41.2
+     - 1 net on M6, M7
+     - +735.6
+     - +17.4
    * - response 7
-     - bank 7 (north edge) to station 7 to stations 4 to 6, u_hub, u_lkp_port
+     - bank 7 (north edge) to station 7 to stations 4 to 6, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 32
+     - 31
      - none
-     - 1 net on M6, M7
-     - +1488.6
-     - -4.8
+     - none
+     - +753.4
+     - +14.3
    * - acknowledgment 0
-     - bank 0 (south edge) to station 0 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 0 (south edge) to station 0 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 0)
      - 0
      - none
-     - 2 nets on M6, M7
-     - +1523.4
-     - +216.8
+     - none
+     - +654.7
+     - +128.4
    * - acknowledgment 1
-     - bank 1 (south edge) to station 1 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 1 (south edge) to station 1 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
      - 0
      - none
-     - 2 nets on M6, M7
-     - +1533.9
-     - +227.7
+     - none
+     - +818.4
+     - +171.0
    * - acknowledgment 2
-     - bank 2 (south edge) to station 2 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 2 (south edge) to station 2 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 2
+     - 0
      - none
-     - none
-     - +1528.5
-     - +301.2
+     - 1 net on M6, M7
+     - +647.9
+     - +225.0
    * - acknowledgment 3
-     - bank 3 (south edge) to station 3 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 3 (south edge) to station 3 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
-     - M1, M2, M3, M4, M5, M6
+     - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 3)
      - 0
      - none
      - none
-     - +1440.8
-     - +246.9
+     - +765.0
+     - +130.0
    * - acknowledgment 4
-     - bank 4 (north edge) to station 4 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 4 (north edge) to station 4 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 4)
      - 0
      - none
-     - 3 nets on M6, M7
-     - +1524.5
-     - +262.0
+     - 1 net on M6, M7
+     - +673.3
+     - +180.4
    * - acknowledgment 5
-     - bank 5 (north edge) to station 5 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 5 (north edge) to station 5 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 5)
      - 0
      - none
      - none
-     - +1524.6
-     - +330.1
+     - +794.5
+     - +250.5
    * - acknowledgment 6
-     - bank 6 (north edge) to station 6 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 6 (north edge) to station 6 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6
      - 1 (station 6)
      - 0
      - none
      - none
-     - +1538.3
-     - +346.8
+     - +757.5
+     - +222.9
    * - acknowledgment 7
-     - bank 7 (north edge) to station 7 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
+     - bank 7 (north edge) to station 7 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 0
+     - 2
      - none
      - none
-     - +1425.0
-     - +319.9
+     - +727.6
+     - +211.0
 
 .. list-table:: Port buses
    :header-rows: 1
@@ -446,105 +446,105 @@ and ideal clocks, at the slow corner.
      - slack in (ps)
      - slack out (ps)
    * - fab_cmd
-     - West pins to u_fab_port to u_axi_regs, u_inv_ctrl
+     - West pins to u_fab_port to top, u_axi_regs, u_inv_ctrl
      - 130
-     - M1, M2, M3, M4, M5, M6
+     - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 33
+     - 30
      - none
      - none
-     - +8.3
-     - +230.5
+     - +47.3
+     - +254.5
    * - fab_rsp
      - stations 0 to 7, u_hub, u_inv_ctrl, u_lkp_port, u_walk_ctrl to u_fab_port to West pins
      - 66
-     - M1, M2, M3, M4, M5, M6
+     - M1, M2, M3, M4, M5, M6, M7
      - none
      - 4
      - none
      - none
-     - +141.7
-     - +21.2
+     - +71.9
+     - +23.2
    * - ring_ack
-     - North pins to u_ring_port
+     - North pins to u_ring_port to top
      - 34
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 9
+     - 7
      - none
-     - 1 net on M6, M7
-     - +73.8
-     - +551.6
+     - none
+     - +243.3
+     - +525.0
    * - ring_inv
      - u_inv_ctrl to u_ring_port to North pins
      - 130
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 89
+     - 77
      - none
-     - 10 nets on M6
-     - -32.2
-     - -32.2
+     - 26 nets on M6
+     - -103.8
+     - -103.8
    * - lkp_req
-     - South pins to u_lkp_port
+     - South pins to u_lkp_port to top
      - 98
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 13
+     - 9
      - none
-     - 35 nets on M6, M7
-     - +80.1
-     - -21.0
+     - 37 nets on M6, M7
+     - +42.2
+     - -1.1
    * - lkp_rsp
      - u_hub, u_inv_ctrl, u_walk_ctrl to u_lkp_port to South pins
      - 98
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 87
+     - 85
      - none
-     - 60 nets on M6, M7
-     - -17.0
-     - +82.0
+     - 51 nets on M6, M7
+     - -7.3
+     - +8.0
    * - walk_fill
-     - South pins to u_walk_ctrl to stations 0 to 7, u_axi_regs, u_hub
+     - South pins to u_walk_ctrl to stations 0 to 7, top, u_axi_regs, u_hub
      - 130
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 36
+     - 44
      - none
-     - 24 nets on M6, M7
-     - +62.8
-     - -149.8
+     - 29 nets on M6, M7
+     - +10.3
+     - -0.8
    * - walk_req
      - u_ctx_table to u_walk_ctrl to South pins
      - 66
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 74
+     - 79
      - none
-     - 18 nets on M6, M7
-     - -55.4
-     - +85.5
+     - 16 nets on M6, M7
+     - +67.2
+     - -0.8
    * - axi_ar
-     - East pins to u_axi_regs to u_ctx_table, u_ring_port
+     - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 14
-     - M1, M2, M3, M4, M5, M6, M7
+     - M1, M2, M3, M4, M5, M6
      - none
-     - 9
+     - 8
      - none
      - none
-     - +972.6
-     - +27.2
+     - +902.5
+     - +5.4
    * - axi_aw
-     - East pins to u_axi_regs to u_ctx_table, u_ring_port
+     - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 9
+     - 8
      - none
      - none
-     - +968.6
-     - +27.2
+     - +867.5
+     - +5.4
    * - axi_b
      - u_axi_regs to East pins
      - 4
@@ -553,27 +553,27 @@ and ideal clocks, at the slow corner.
      - 0
      - none
      - none
-     - +610.6
-     - +975.5
+     - +569.8
+     - +963.8
    * - axi_r
      - u_axi_regs to East pins
      - 36
-     - M1, M2, M3, M4, M5, M6, M7
+     - M1, M2, M3, M4, M5, M6
      - none
-     - 1
+     - 0
      - none
      - none
-     - +595.1
-     - +989.4
+     - +545.8
+     - +950.3
    * - axi_w
-     - East pins to u_axi_regs to u_ctx_table, u_ring_port
+     - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 38
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 27
+     - 22
      - none
      - none
-     - +964.7
-     - +426.3
+     - +925.6
+     - +278.2
 
 Left out as clocks, resets and scan: ``clk``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``.

@@ -38,4 +38,36 @@ Third attempt
 -------------
 
 Setup repair alone at the top; the hold misses stand, and are listed in
-``signoff/pending``. The figures of this attempt follow below.
+``signoff/pending``. The stage took 18 minutes. The route has no overflow;
+repair ended at -57.7 ps with 59 endpoints, and after the incremental
+route the estimate reads::
+
+    M6             2491189        232428            9.33%             0 /  0 /  0
+    grt: slow corner, setup WNS -103.8 ps, TNS -1476.8 ps, hold WNS -122.8 ps
+    grt: fast corner, setup WNS 101.5 ps, TNS 0.0 ps, hold WNS -75.8 ps
+    Design area 108321 um^2 72% utilization.
+
+The worst path (``reports/grt_slow_paths.rpt``) runs from the input
+``ring_inv_ready`` (530 ps of its budget) to ``u_ring_port/out_entry[57]``,
+whose register is clocked 116 ps ahead of the reference register, and
+ends on a 36 fF net with a 362 ps edge. The next is a split clock gate's
+enable on the same input, -58.5 ps.
+
+On this database, 1,309 of the top's 44,639 cells are SLVT (2.9%, against
+28%), by ``scripts/slvt_share.tcl``.
+
+Bus plan
+--------
+
+``make bus-plan TOP_DB=build/tsu_top/8_grt.odb`` wrote the table of
+``doc/bus_plan.rst`` from this database (53 buses, layers from global
+routing). ``make bus-plan-check`` with the same database showed its altered
+copy failing on layers, stations, slack and a missing bus, then failed the
+committed table on its own slack, six segments below zero::
+
+    bus-plan-check: ring_inv: slack in (ps) is negative, plan -103.8 and database -103.8
+    bus-plan-check: lkp_rsp: slack in (ps) is negative, plan -7.3 and database -7.3
+    bus-plan-check: 6 differences, FAILED
+
+The plan and the database agree on every route, layer, station, repeater
+and feedthrough; the failure is the top's timing.

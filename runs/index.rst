@@ -273,14 +273,14 @@ clocks ("none" below means the stage was not run).
      - before repair; 383 clock gate copies
    * - R28
      - ``tsu_top``
-     - d1a25c1
+     - 4819f5d
      - global route and setup repair
-     - see record
-     - see record
-     - not repaired
+     - -103.8 ps
+     - -1,477 ps
+     - -122.8 ps, not repaired
      - 0
      - none
-     - see record
+     - 108,321 um2 with the banks; SLVT 2.9%
    * - R29
      - both
      - d1a25c1
@@ -291,6 +291,16 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - passed in 13 min 21 s
+   * - R30
+     - ``tsu_top``
+     - 4819f5d
+     - detailed route, stopped at pin access (DRT-0073)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -303,7 +313,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R20_bank_signoff.rst``, ``R21_top_clock_tree.rst``, ``R22_top_global_route.rst``,
 ``R23_bank_eco.rst``, ``R24_ci_dry_run.rst``, ``R25_top_congestion.rst``,
 ``R26_bank_layout_and_signoff.rst``, ``R27_top_place_and_tree.rst``,
-``R28_top_global_route.rst`` and ``R29_ci_dry_run.rst``. R02 was the first placement of
+``R28_top_global_route.rst``, ``R29_ci_dry_run.rst`` and
+``R30_top_detailed_route.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

@@ -1,0 +1,34 @@
+R30 Top detailed routing, stopped at pin access
+===============================================
+
+Level ``tsu_top``, ``make top-final`` from the global route of R28, eight
+threads. The stage removed 32 dead nets that had lost their ports to scan
+stitching and renamed one inner net, then the router stopped in
+its pin access step, before any routing::
+
+    [INFO DRT-0165] Start pin access.
+    [ERROR DRT-0073] No access point for g_bank\[4\].u_bank/ack_credit (tsu_bank).
+    [ERROR DRT-0073] No access point for g_bank\[0\].u_bank/ack_credit (tsu_bank).
+    Error: detail_route.tcl, 81 DRT-0073
+
+What was read, in scratch sessions on ``8_grt.odb``:
+
+- ``pin_access`` alone repeats the error in a minute, with the signal
+  layers M2 to M7, M2 to M5 or M3 to M7 alike.
+- Both failing pins belong to the west column (banks 0 and 4, at x =
+  41.904 um, in R0 and MX). The same pin of banks 1 to 3 and 5 to 7 has
+  access. The pin is on an M3 track (centre 88.389 um for bank 0), 0.144 um
+  from its neighbours, and the bank's abstract blocks M1 to M5 from 0.072 um
+  below its edge; its final and placed abstracts agree.
+- No top-level cell lies within 2 um of the pin; the nearest supply shapes
+  are an M5 strap of the top 1.26 um to the west, ending 1.1 um below the
+  bank, and the M8 straps above. Bank 1 has the same shapes 0.47 um to the
+  east of its pin. The nets are plain signal nets with no non-default rule.
+
+The cause is not found. The west column is the only one whose offset is
+not a multiple of M7's 0.064 um pitch in the same way as the others (41.904
+um is 654.75 pitches, 148.176 um is 2315.25), which would give the router
+a different class of instance for its access analysis; that is a guess, not
+a finding. The top therefore has no detailed routing, ECO, GDS or whole
+sign-off run on this pass, and neither flat timing, the budgets at eight
+instances, the top's scan shift nor a routed bus plan could run.

@@ -32,7 +32,7 @@ Each figure names the run that gave it; the runs are listed in
 | item | target | measured | run |
 |---|---|---|---|
 | core clock, bank | 850 MHz (1.176 ns) at SS | +3.9 ps setup, +5.2 ps hold, routed and signed off (SIGNOFF PASS) | R26 |
-| core clock, top | 850 MHz at SS | +41.5 ps setup at placement, ideal clocks; -190.8 ps at the tree before repair (clock-gate enables); not routed | R21 |
+| core clock, top | 850 MHz at SS | +52.9 ps at placement with ideal clocks; -103.8 ps setup and -122.8 ps hold at global route; not routed | R27, R28 |
 | by-page invalidation latency | 14 cycles | 12 cycles (RTL and both netlists) | R26 |
 | lookup hit latency | 13 cycles | 12 cycles | R26 |
 | by-page invalidation interval | 2 cycles | 1.395 cycles | R26 |
@@ -43,7 +43,7 @@ Each figure names the run that gave it; the runs are listed in
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
 | scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, all shifted clean on the final netlist | R26 |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R20, R24 |
-| SLVT | at most 28% of cells | bank 0.4% routed, top 2.6% at the tree | R23 |
+| SLVT | at most 28% of cells | bank 0.7% routed, top 2.9% at global route | R26, R28 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18 | R20 |
 | protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
@@ -70,16 +70,20 @@ shift clean on the final netlist (12 of 12), and its routed utilization is
 Open, each listed in `signoff/pending` with its figure: the top. Its tree
 now splits each clock gate into groups of 24 registers at most (R27), its
 global route clears without overflow once the upper layers hold less back
-(R25), and setup repair there leaves clock-gate enables short by tens of
-ps (R28); its hold repair did not end in the time given, so the top's hold
-misses, most of them scan inputs between registers of different clock
-gates, stand unrepaired. The top's routing, GDS and whole sign-off run, and
-with them flat timing, the budgets at eight instances, the top's scan
-shift and the bus plan against a routed database, are open; the runs/
-records say how far each got. The bus plan in `doc/bus_plan.rst` is a
-first plan generated from an earlier placement of the top with global
-routes of its own. The top's size is more than twice the plan's estimate,
-and the bank's under it with the segment cache at its largest.
+(R25), and setup repair there leaves it at -103.8 ps on the routed
+estimate, on an input path and on clock-gate enables (R28). Its hold
+repair did not end in the time given, so the top's hold misses (-122.8 ps
+at the slow corner and -75.8 ps at the fast, most of them scan inputs
+between registers of different clock gates) stand unrepaired. Detailed
+routing stopped at pin access: the router finds no access point for the
+`ack_credit` pin of the two banks of the west column, and the cause is not
+found (R30). The top therefore has no routing, GDS or whole sign-off run,
+and flat timing, the budgets at eight instances and the top's scan shift
+have not run. The bus plan table in `doc/bus_plan.rst` is generated from
+the top's global route (R28); its check agrees with that database on every
+route, layer, station and repeater, and fails on six segments of negative
+slack. The top's size is more than twice the plan's estimate, and the
+bank's under it with the segment cache at its largest.
 The design is not signed off.
 
 Known weaknesses: a stream of lookups to a single bank runs at four
