@@ -25,10 +25,14 @@ What was read, in scratch sessions on ``8_grt.odb``:
   bank, and the M8 straps above. Bank 1 has the same shapes 0.47 um to the
   east of its pin. The nets are plain signal nets with no non-default rule.
 
-The cause is not found. The west column is the only one whose offset is
-not a multiple of M7's 0.064 um pitch in the same way as the others (41.904
-um is 654.75 pitches, 148.176 um is 2315.25), which would give the router
-a different class of instance for its access analysis; that is a guess, not
-a finding. The top therefore has no detailed routing, ECO, GDS or whole
+- The same error comes on the top's floorplan database (``2_floorplan.odb``)
+  and its power grid database, before any top-level cell is placed; with
+  the two pins disconnected from their nets; with banks 0 and 4 moved east
+  by 0.144 or 0.288 um; and with ``-via_in_pin_bottom_layer`` M2 or M3,
+  ``-via_in_pin_top_layer`` M3 or M4, or ``-via_access_layer M4``.
+
+The cause is not found. A first guess, that the west column's offset against M7's 0.064 um pitch
+(654.75 pitches, against 2315.25 for bank 1) gave the router a different
+class of instance, is ruled out by the moved banks above. The top therefore has no detailed routing, ECO, GDS or whole
 sign-off run on this pass, and neither flat timing, the budgets at eight
 instances, the top's scan shift nor a routed bus plan could run.
