@@ -15,3 +15,12 @@ track; the floorplan check and its three failing cases ran as before::
 It passed in 13 min 21 s. The ``FAILED`` lines are the broken copies of the
 floorplan check, and ``xcheck: FAIL`` that of the four-state check, each of
 which must fail.
+
+The same on a fresh clone of commit 1d4949a, the last before this
+record's update, after the top's global-route script and the documents
+changed::
+
+    ci: done
+    real	12m2.601s
+
+It passed in 12 min 3 s.

@@ -130,4 +130,4 @@ of the flow is the only kit used.
 | `make images`, `make images-routed` | pictures of the placed levels and of each routed GDS |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
-and runs it; on a clean checkout it took 13 min 21 s (R29).
+and runs it; on a clean checkout it took 12 to 14 minutes (R29).
