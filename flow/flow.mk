@@ -108,10 +108,14 @@ $(BANK)/4_scan.odb: $(BANK)/scan.sum
 # The abstract from global placement carries the bank's final outline and
 # pins, so the top's floorplan and placement need not wait for the bank's
 # layout; the views stage checks it against the final abstract.
-$(BANK)/abstract.sum: $(BANK)/5_gplace.odb flow/scripts/bank_abstract.tcl flow/scripts/checks.tcl FORCE
+# OpenROAD's abstract covers the pins with the obstructions of their own
+# layer, so that the top's router finds no access point on them (DRT-0073);
+# scripts/abstract_cutouts.py cuts each signal pin out and checks the result.
+$(BANK)/abstract.sum: $(BANK)/5_gplace.odb flow/scripts/bank_abstract.tcl flow/scripts/checks.tcl scripts/abstract_cutouts.py FORCE
 	$(checksum)
 $(BANK)/tsu_bank_abstract.lef: $(BANK)/abstract.sum
 	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/abstract.log flow/scripts/bank_abstract.tcl
+	$(PYTHON_EXE) scripts/abstract_cutouts.py $(BANK)/tsu_bank_abstract_raw.lef $@
 
 $(BANK)/gplace.sum: $(BANK)/4_scan.odb flow/scripts/place_global.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
@@ -123,7 +127,7 @@ $(BANK)/place.sum: $(BANK)/5_gplace.odb flow/scripts/place_detail.tcl sdc/tsu_ba
 $(BANK)/6_place.odb: $(BANK)/place.sum
 	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/6_place.log flow/scripts/place_detail.tcl
 
-$(BANK)/cts.sum: $(BANK)/6_place.odb flow/scripts/cts.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
+$(BANK)/cts.sum: $(BANK)/6_place.odb flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/7_cts.odb: $(BANK)/cts.sum
 	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/7_cts.log flow/scripts/cts.tcl
@@ -157,20 +161,23 @@ $(BANK)/final.gds: $(BANK)/final.def
 # Views come from the latest bank database, one corner a session, so that
 # the fast view keeps its own clock-to-output.
 BANK_LAYOUT ?= $(BANK)/final.odb
-$(BANK)/views.sum: $(BANK_LAYOUT) flow/scripts/bank_views.tcl sdc/tsu_bank_func.sdc $(SETUP) FORCE
+$(BANK)/views.sum: $(BANK_LAYOUT) flow/scripts/bank_views.tcl sdc/tsu_bank_func.sdc scripts/abstract_cutouts.py $(SETUP) FORCE
 	$(checksum)
 $(BANK)/tsu_bank.lef $(BANK)/tsu_bank_slow.lib $(BANK)/tsu_bank_typical.lib $(BANK)/tsu_bank_fast.lib &: $(BANK)/views.sum
 	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=slow $(BANK_STAGE) -log $(BANK)/views_slow.log flow/scripts/bank_views.tcl
 	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=typical $(BANK_STAGE) -log $(BANK)/views_typical.log flow/scripts/bank_views.tcl
 	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=fast $(BANK_STAGE) -log $(BANK)/views_fast.log flow/scripts/bank_views.tcl
+	$(PYTHON_EXE) scripts/abstract_cutouts.py $(BANK)/tsu_bank_raw.lef $(BANK)/tsu_bank.lef
 	$(PYTHON_EXE) scripts/lef_pins_match.py tsu_bank $(BANK)/tsu_bank_abstract.lef $(BANK)/tsu_bank.lef
 
-# The check's failing case: the final abstract with the clock pin moved.
+# The checks' failing cases: the final abstract with the clock pin moved,
+# and OpenROAD's abstract before the cut, whose obstructions cover every pin.
 .PHONY: abstract-check-broken
 abstract-check-broken: $(BANK)/tsu_bank.lef
 	@mkdir -p $(BUILD)/checks
 	sed -E '/^ *PIN clk$$/,/END clk/ s/RECT +([0-9.]+)/RECT 1.000/' $< > $(BUILD)/checks/tsu_bank_moved.lef
 	! $(PYTHON_EXE) scripts/lef_pins_match.py tsu_bank $(BANK)/tsu_bank_abstract.lef $(BUILD)/checks/tsu_bank_moved.lef
+	! $(PYTHON_EXE) scripts/abstract_cutouts.py --check $(BANK)/tsu_bank_raw.lef
 
 # ---------------------------------------------------------------- top
 
@@ -230,7 +237,7 @@ $(TOP)/place.sum: $(TOP)/5_gplace.odb flow/scripts/place_detail.tcl sdc/tsu_top_
 $(TOP)/6_place.odb: $(TOP)/place.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/6_place.log flow/scripts/place_detail.tcl
 
-$(TOP)/cts.sum: $(TOP)/6_place.odb $(BANK_VIEWS) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+$(TOP)/cts.sum: $(TOP)/6_place.odb $(BANK_VIEWS) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl flow/scripts/scan_reorder.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(TOP)/7_cts.odb: $(TOP)/cts.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/7_cts.log flow/scripts/cts.tcl

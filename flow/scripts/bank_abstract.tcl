@@ -7,5 +7,8 @@
 source $::env(FLOW_DIR)/scripts/checks.tcl
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/5_gplace.odb
-write_abstract_lef -bloat_occupied_layers $build_dir/tsu_bank_abstract.lef
-puts "abstract: written $build_dir/tsu_bank_abstract.lef"
+# The abstract blocks each occupied layer whole, pins included; the
+# makefile then cuts the signal pins out (scripts/abstract_cutouts.py), or
+# the top's detailed router finds no access point on them (DRT-0073).
+write_abstract_lef -bloat_occupied_layers $build_dir/tsu_bank_abstract_raw.lef
+puts "abstract: written $build_dir/tsu_bank_abstract_raw.lef"

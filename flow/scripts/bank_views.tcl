@@ -29,8 +29,8 @@ puts "views: written $build_dir/tsu_bank_$corner.lib"
 
 # abstract
 # Occupied layers are blocked whole, so the top routes over the bank on M6
-# and M7 only.
+# and M7 only; the makefile cuts the signal pins out of the obstructions.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/tsu_bank.lef
-  puts "views: written $build_dir/tsu_bank.lef"
+  write_abstract_lef -bloat_occupied_layers $build_dir/tsu_bank_raw.lef
+  puts "views: written $build_dir/tsu_bank_raw.lef"
 }
