@@ -127,7 +127,7 @@ $(BANK)/place.sum: $(BANK)/5_gplace.odb flow/scripts/place_detail.tcl sdc/tsu_ba
 $(BANK)/6_place.odb: $(BANK)/place.sum
 	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/6_place.log flow/scripts/place_detail.tcl
 
-$(BANK)/cts.sum: $(BANK)/6_place.odb flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
+$(BANK)/cts.sum: $(BANK)/6_place.odb flow/scripts/cts.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/7_cts.odb: $(BANK)/cts.sum
 	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/7_cts.log flow/scripts/cts.tcl
@@ -237,7 +237,7 @@ $(TOP)/place.sum: $(TOP)/5_gplace.odb flow/scripts/place_detail.tcl sdc/tsu_top_
 $(TOP)/6_place.odb: $(TOP)/place.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/6_place.log flow/scripts/place_detail.tcl
 
-$(TOP)/cts.sum: $(TOP)/6_place.odb $(BANK_VIEWS) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl flow/scripts/scan_reorder.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+$(TOP)/cts.sum: $(TOP)/6_place.odb $(BANK_VIEWS) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(TOP)/7_cts.odb: $(TOP)/cts.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/7_cts.log flow/scripts/cts.tcl

@@ -100,13 +100,6 @@ if {$level eq "tsu_top"} {
 # count from the registers' mean clock arrival at each corner.
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-
-# The top's own chains, reordered by the clock arrival of their flops.
-if {$level eq "tsu_top"} {
-  source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
-  reorder_scan_chains $level
-  estimate_parasitics -placement
-}
 report_clock_skew
 report_clock_latency -include_internal_latency
 

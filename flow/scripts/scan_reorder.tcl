@@ -1,5 +1,11 @@
 # Scan chain reordering after the clock tree
 
+# Not called by the flow on this pass: at the top it took the scan-input
+# hold misses from 2,264 to 206, but its longer scan nets tripled the first
+# global route (9 minutes against 3), and setup and hold repair on them ran
+# for over an hour together (R31). Load it with 'source' after the tree
+# and call reorder_scan_chains LEVEL.
+
 source $::env(FLOW_DIR)/scripts/scan.tcl
 
 # Reorder each of the level's own chains once the clock tree is built.
