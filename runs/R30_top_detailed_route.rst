@@ -36,3 +36,7 @@ The cause is not found. A first guess, that the west column's offset against M7'
 class of instance, is ruled out by the moved banks above. The top therefore has no detailed routing, ECO, GDS or whole
 sign-off run on this pass, and neither flat timing, the budgets at eight
 instances, the top's scan shift nor a routed bus plan could run.
+
+Found in R31: the two pins were only the first pin of each bank
+orientation's class, and OpenROAD's abstract covered every signal pin of
+the bank with the obstruction of its layer.

@@ -301,6 +301,16 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R31
+     - ``tsu_top``
+     - 6d271a7
+     - global route (floorplan again on the cut abstract)
+     - -46.9 ps (global route)
+     - -419.2 ps
+     - -139.4 ps, not repaired
+     - 0
+     - none
+     - 108,374 um2 with the banks (73%)
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -313,8 +323,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R20_bank_signoff.rst``, ``R21_top_clock_tree.rst``, ``R22_top_global_route.rst``,
 ``R23_bank_eco.rst``, ``R24_ci_dry_run.rst``, ``R25_top_congestion.rst``,
 ``R26_bank_layout_and_signoff.rst``, ``R27_top_place_and_tree.rst``,
-``R28_top_global_route.rst``, ``R29_ci_dry_run.rst`` and
-``R30_top_detailed_route.rst``. R02 was the first placement of
+``R28_top_global_route.rst``, ``R29_ci_dry_run.rst``,
+``R30_top_detailed_route.rst`` and ``R31_top_pin_access_and_chains.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
