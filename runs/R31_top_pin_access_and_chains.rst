@@ -94,3 +94,6 @@ and 115 in 126 after it; the route ran 3 minutes 13 seconds, with no
 overflow and 811,638 um of wire; setup repair ended at -49.8 ps with 68
 endpoints, and the incremental route read -46.9 ps. Design area 108,374
 um2 (73%). This database is the one routed in R32.
+
+On this database, 1,647 of the top's 44,878 cells are SLVT (3.7%, against
+28%), by ``scripts/slvt_share.tcl``.

@@ -311,6 +311,26 @@ clocks ("none" below means the stage was not run).
      - 0
      - none
      - 108,374 um2 with the banks (73%)
+   * - R32
+     - ``tsu_top``
+     - ce8cd5f
+     - detailed route, first pass (45,304 violations); stopped in the second
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R33
+     - both
+     - ce8cd5f
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - passed in 14 min 47 s
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -324,7 +344,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R23_bank_eco.rst``, ``R24_ci_dry_run.rst``, ``R25_top_congestion.rst``,
 ``R26_bank_layout_and_signoff.rst``, ``R27_top_place_and_tree.rst``,
 ``R28_top_global_route.rst``, ``R29_ci_dry_run.rst``,
-``R30_top_detailed_route.rst`` and ``R31_top_pin_access_and_chains.rst``. R02 was the first placement of
+``R30_top_detailed_route.rst``, ``R31_top_pin_access_and_chains.rst``,
+``R32_top_detailed_route.rst`` and ``R33_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

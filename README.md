@@ -32,7 +32,7 @@ Each figure names the run that gave it; the runs are listed in
 | item | target | measured | run |
 |---|---|---|---|
 | core clock, bank | 850 MHz (1.176 ns) at SS | +3.9 ps setup, +5.2 ps hold, routed and signed off (SIGNOFF PASS) | R26 |
-| core clock, top | 850 MHz at SS | +52.9 ps at placement with ideal clocks; -103.8 ps setup and -122.8 ps hold at global route; not routed | R27, R28 |
+| core clock, top | 850 MHz at SS | +38.4 ps at placement with ideal clocks; -46.9 ps setup and -139.4 ps hold (unrepaired) at global route | R31 |
 | by-page invalidation latency | 14 cycles | 12 cycles (RTL and both netlists) | R26 |
 | lookup hit latency | 13 cycles | 12 cycles | R26 |
 | by-page invalidation interval | 2 cycles | 1.395 cycles | R26 |
@@ -43,7 +43,7 @@ Each figure names the run that gave it; the runs are listed in
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
 | scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, all shifted clean on the final netlist | R26 |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R20, R24 |
-| SLVT | at most 28% of cells | bank 0.7% routed, top 2.9% at global route | R26, R28 |
+| SLVT | at most 28% of cells | bank 0.7% routed, top 3.7% at global route | R26, R31 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18 | R20 |
 | protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
@@ -67,22 +67,29 @@ slack at both corners in both modes, power and IR drop. Its scan chains
 shift clean on the final netlist (12 of 12), and its routed utilization is
 51.6% by the project's own count.
 
-Open, each listed in `signoff/pending` with its figure: the top. Its tree
-now splits each clock gate into groups of 24 registers at most (R27), its
-global route clears without overflow once the upper layers hold less back
-(R25), and setup repair there leaves it at -103.8 ps on the routed
-estimate, on an input path and on clock-gate enables (R28). Its hold
-repair did not end in the time given, so the top's hold misses (-122.8 ps
-at the slow corner and -75.8 ps at the fast, most of them scan inputs
-between registers of different clock gates) stand unrepaired. Detailed
-routing stopped at pin access: the router finds no access point for the
-`ack_credit` pin of the two banks of the west column, and the cause is not
-found (R30). The top therefore has no routing, GDS or whole sign-off run,
-and flat timing, the budgets at eight instances and the top's scan shift
-have not run. The bus plan table in `doc/bus_plan.rst` is generated from
-the top's global route (R28); its check agrees with that database on every
-route, layer, station and repeater, and fails on six segments of negative
-slack. The top's size is more than twice the plan's estimate, and the
+Open, each listed in `signoff/pending` with its figure: the top. R30's
+pin access failure came from OpenROAD's abstract, which covered every
+signal pin of the bank with the obstruction of its layer; the bank's
+abstracts now have their signal pins cut out (`scripts/abstract_cutouts.py`,
+checked, with OpenROAD's abstract as its failing case), and the router
+finds planar access on all of them (R31). Placed again on that abstract,
+the top's global route clears without overflow, and setup repair leaves
+-46.9 ps on the routed estimate (R31). Its hold misses (-139.4 ps at the
+slow corner and -95.2 ps at the fast, most of them scan inputs between
+registers of different clock gates) stand unrepaired: regrouping the
+chains by clock arrival took the scan-input misses from 2,264 to 206, but
+its long scan nets made repair too slow to end, so the flow leaves it out
+(R31). Detailed routing now passes pin access, once the route stage puts
+the clock pin on its track inside the die; its first pass took 1 h 28 min
+and left 45,304 violations, mostly on M2 to M4, and the run was stopped
+in its second pass (R32). The top therefore has no routed database, GDS or
+whole sign-off run, and flat timing and the budgets at eight instances
+have not run. All 128 scan chains shift clean through the top's
+global-route netlist with the route stage's port cleanup applied (R32),
+not yet on a final netlist. The bus plan table in `doc/bus_plan.rst` is
+generated from R28's global route; its check agrees with that database on
+every route, layer, station and repeater, and fails on six segments of
+negative slack. The top's size is more than twice the plan's estimate, and the
 bank's under it with the segment cache at its largest.
 The design is not signed off.
 
@@ -104,7 +111,12 @@ same netlist that it shifts. The top was floorplanned and placed with the
 bank's abstract from global placement, which the views stage checks pin by
 pin against the final one, and timed through its tree with the views of
 the previous bank layout (R20; insertion 166.1 ps against 165.6 ps now).
-The bank's layout was made with its gap obstructions in place; the router
+The cut abstract opens one track pitch around each signal pin on M3 and
+assumes that the bank has no other M3 metal there; only a routed top's
+DRC will show it. The bank's layout and views in R26 were made before the
+tree stage learnt the chain reordering, which it does not call, and before
+the abstract cut; the bank's timing views were written again from the same
+final database. The bank's layout was made with its gap obstructions in place; the router
 marked six wires against them, which the finish stage takes out (R26).
 
 ## Building
@@ -120,7 +132,8 @@ of the flow is the only kit used.
 | `make -j3 test` | what CI runs: lock, design, bench, coverage and mutants at both levels; the bank through placement with its floorplan check; the early sign-off check of both levels; the four-state check and its failing case |
 | `make signoff` | every level from its sources to GDS, each whole sign-off run, and the project's own checks; hours, outside CI |
 | `make bank-final`, `make top-final` | one level to GDS through tree, global route, route, ECO and finish; each stage restarts only when the content of its inputs changes |
-| `make bank-views` | the bank's LEF and its Liberty at each corner, one session each |
+| `make bank-views` | the bank's LEF and its Liberty at each corner, one session each; both abstracts get their signal pins cut out of the obstructions |
+| `make abstract-check-broken` | the abstract checks' failing cases: a moved clock pin, and OpenROAD's abstract with its pins covered |
 | `make scan-sim-bank`, `scan-sim-top`, `scan-sim-broken` | scan shift through every chain of a final netlist, and its failing case |
 | `make xcheck`, `xcheck-broken` | four-state Icarus run, no control output unknown after reset, and its failing case |
 | `make flat-timing`, `budgets` (and `-broken`) | flat timing of both levels with each bank's parasitics, and the bank's budgets at all eight instances, from the sign-off runs' outputs |
@@ -130,4 +143,4 @@ of the flow is the only kit used.
 | `make images`, `make images-routed` | pictures of the placed levels and of each routed GDS |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
-and runs it; on a clean checkout it took 12 to 14 minutes (R29).
+and runs it; on a clean checkout it took 12 to 15 minutes (R29, R33).
