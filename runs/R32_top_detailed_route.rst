@@ -41,7 +41,7 @@ of them on M2 to M4::
 
 The second pass was running when this pass ended, and was stopped with
 the session; the top has no routed database. At that rate its 30 passes do
-not fit a working session. The markers were not read by place, since the
+not fit a working session. The markers were not read, since the
 router writes its report only every tenth pass; the layers point to the
 top's dense standard-cell areas (73% of the core with the banks) rather
 than to the wiring over the banks on M6 and M7.
