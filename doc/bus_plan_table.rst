@@ -22,161 +22,161 @@ and propagated clocks, at the slow corner.
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 182
+     - 176
      - none
-     - none
-     - +124.9
-     - +938.4
+     - 2 nets on M6, M7
+     - +77.0
+     - +957.5
    * - command 1
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 1 to bank 1 (south edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 156
+     - 154
      - none
-     - none
-     - +163.5
-     - +747.4
+     - 2 nets on M6, M7
+     - +74.3
+     - +777.0
    * - command 2
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 2 to bank 2 (south edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 210
+     - 221
      - none
-     - 1 net on M6, M7
-     - +21.8
-     - +866.7
+     - 3 nets on M6, M7
+     - -1.6
+     - +851.0
    * - command 3
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 3 to bank 3 (south edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 214
+     - 243
      - none
-     - 1 net on M6, M7
-     - +37.1
-     - +694.7
+     - 3 nets on M6, M7
+     - -12.3
+     - +663.5
    * - command 4
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 4 to bank 4 (north edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 181
+     - 176
      - none
-     - none
-     - +140.5
-     - +948.1
+     - 2 nets on M6, M7
+     - +76.3
+     - +968.0
    * - command 5
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 5 to bank 5 (north edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 159
+     - 155
      - none
-     - none
-     - +182.2
-     - +752.1
+     - 2 nets on M6, M7
+     - +74.3
+     - +785.6
    * - command 6
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 6 to bank 6 (north edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 178
+     - 188
      - none
-     - 1 net on M6, M7
-     - +42.1
-     - +850.3
+     - 3 nets on M6, M7
+     - -6.5
+     - +828.4
    * - command 7
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 7 to bank 7 (north edge)
      - 152
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 204
+     - 232
      - none
-     - 1 net on M6, M7
-     - +8.9
-     - +744.3
+     - 3 nets on M6, M7
+     - -45.2
+     - +698.1
    * - lookup 0
      - stations 1 to 3, u_hub, u_lkp_port to station 0 to bank 0 (south edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 113
+     - 126
      - none
-     - none
-     - +235.0
-     - +987.5
+     - 2 nets on M6, M7
+     - +175.0
+     - +1005.8
    * - lookup 1
      - stations 0, 2, 3, u_hub, u_lkp_port to station 1 to bank 1 (south edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 78
+     - 82
      - none
-     - none
-     - +325.0
-     - +769.2
+     - 2 nets on M6, M7
+     - +296.9
+     - +815.5
    * - lookup 2
      - stations 0, 1, 3, u_hub, u_lkp_port to station 2 to bank 2 (south edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 62
+     - 67
      - none
-     - none
-     - +282.8
-     - +894.3
+     - 2 nets on M6, M7
+     - +280.7
+     - +885.9
    * - lookup 3
      - stations 0 to 2, u_hub, u_lkp_port to station 3 to bank 3 (south edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 117
+     - 126
      - none
-     - none
-     - +190.2
-     - +754.3
+     - 2 nets on M6, M7
+     - +201.2
+     - +722.5
    * - lookup 4
      - stations 5 to 7, u_hub, u_lkp_port to station 4 to bank 4 (north edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 113
+     - 124
      - none
-     - none
-     - +271.6
-     - +973.9
+     - 2 nets on M6, M7
+     - +264.2
+     - +998.8
    * - lookup 5
      - stations 4, 6, 7, u_hub, u_lkp_port to station 5 to bank 5 (north edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 82
+     - 88
      - none
-     - none
-     - +335.2
-     - +783.3
+     - 2 nets on M6, M7
+     - +348.6
+     - +772.8
    * - lookup 6
      - stations 4, 5, 7, u_hub, u_lkp_port to station 6 to bank 6 (north edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 55
+     - 60
      - none
-     - none
-     - +306.8
-     - +889.8
+     - 2 nets on M6, M7
+     - +365.1
+     - +898.7
    * - lookup 7
      - stations 4 to 6, u_hub, u_lkp_port to station 7 to bank 7 (north edge)
      - 44
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 115
+     - 125
      - none
-     - none
-     - +147.5
-     - +783.7
+     - 2 nets on M6, M7
+     - +211.2
+     - +747.5
    * - reset and settings 0
      - u_axi_regs to station 0 to bank 0 (south edge)
      - 4
@@ -185,18 +185,18 @@ and propagated clocks, at the slow corner.
      - 14
      - none
      - none
-     - +581.6
-     - +1000.0
+     - +603.4
+     - +1019.3
    * - reset and settings 1
      - u_axi_regs to station 1 to bank 1 (south edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 9
+     - 10
      - none
      - none
-     - +673.7
-     - +811.5
+     - +648.1
+     - +850.3
    * - reset and settings 2
      - u_axi_regs to station 2 to bank 2 (south edge)
      - 4
@@ -205,8 +205,8 @@ and propagated clocks, at the slow corner.
      - 7
      - none
      - none
-     - +768.4
-     - +923.8
+     - +747.7
+     - +917.1
    * - reset and settings 3
      - u_axi_regs to station 3 to bank 3 (south edge)
      - 4
@@ -215,28 +215,28 @@ and propagated clocks, at the slow corner.
      - 7
      - none
      - none
-     - +496.3
-     - +767.6
+     - +537.4
+     - +741.4
    * - reset and settings 4
      - u_axi_regs to station 4 to bank 4 (north edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 13
+     - 14
      - none
      - none
-     - +585.3
-     - +997.3
+     - +607.9
+     - +1017.1
    * - reset and settings 5
      - u_axi_regs to station 5 to bank 5 (north edge)
      - 4
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 11
+     - 12
      - none
      - none
-     - +585.0
-     - +816.7
+     - +545.0
+     - +853.3
    * - reset and settings 6
      - u_axi_regs to station 6 to bank 6 (north edge)
      - 4
@@ -245,8 +245,8 @@ and propagated clocks, at the slow corner.
      - 8
      - none
      - none
-     - +740.5
-     - +934.1
+     - +667.7
+     - +940.8
    * - reset and settings 7
      - u_axi_regs to station 7 to bank 7 (north edge)
      - 4
@@ -255,8 +255,8 @@ and propagated clocks, at the slow corner.
      - 7
      - none
      - none
-     - +478.9
-     - +753.6
+     - +515.3
+     - +720.5
 
 .. list-table:: Buses from the banks to the hub
    :header-rows: 1
@@ -279,38 +279,38 @@ and propagated clocks, at the slow corner.
      - 29
      - none
      - none
-     - +612.1
-     - +16.4
+     - +587.1
+     - +2.7
    * - response 1
      - bank 1 (south edge) to station 1 to stations 0, 2, 3, top, u_hub, u_lkp_port
      - 80
-     - M1, M2, M3, M4, M5, M6
+     - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 1)
      - 0
      - none
      - none
-     - +770.1
-     - +86.9
+     - +772.2
+     - +10.8
    * - response 2
      - bank 2 (south edge) to station 2 to stations 0, 1, 3, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 28
+     - 30
      - none
-     - none
-     - +675.9
-     - +22.3
+     - 1 net on M6, M7
+     - +671.9
+     - +25.7
    * - response 3
      - bank 3 (south edge) to station 3 to stations 0 to 2, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 54
+     - 56
      - none
      - none
-     - +756.6
-     - +49.5
+     - +784.3
+     - -5.9
    * - response 4
      - bank 4 (north edge) to station 4 to stations 5 to 7, top, u_hub, u_lkp_port
      - 80
@@ -319,18 +319,18 @@ and propagated clocks, at the slow corner.
      - 30
      - none
      - none
-     - +631.3
-     - +19.5
+     - +605.8
+     - +23.6
    * - response 5
      - bank 5 (north edge) to station 5 to stations 4, 6, 7, top, u_hub, u_lkp_port
      - 80
-     - M1, M2, M3, M4, M5, M6, M7
+     - M1, M2, M3, M4, M5, M6
      - 1 (station 5)
      - 0
      - none
      - none
-     - +732.7
-     - +50.2
+     - +745.5
+     - +27.7
    * - response 6
      - bank 6 (north edge) to station 6 to stations 4, 5, 7, top, u_hub, u_lkp_port
      - 80
@@ -338,19 +338,19 @@ and propagated clocks, at the slow corner.
      - 1 (station 6)
      - 28
      - none
-     - 1 net on M6, M7
-     - +735.6
-     - +17.4
+     - none
+     - +702.4
+     - +35.9
    * - response 7
      - bank 7 (north edge) to station 7 to stations 4 to 6, top, u_hub, u_lkp_port
      - 80
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 31
+     - 33
      - none
      - none
-     - +753.4
-     - +14.3
+     - +777.8
+     - +40.3
    * - acknowledgment 0
      - bank 0 (south edge) to station 0 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
@@ -359,8 +359,8 @@ and propagated clocks, at the slow corner.
      - 0
      - none
      - none
-     - +654.7
-     - +128.4
+     - +630.5
+     - +113.0
    * - acknowledgment 1
      - bank 1 (south edge) to station 1 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
@@ -368,19 +368,19 @@ and propagated clocks, at the slow corner.
      - 1 (station 1)
      - 0
      - none
-     - none
-     - +818.4
-     - +171.0
+     - 1 net on M6, M7
+     - +788.8
+     - +185.2
    * - acknowledgment 2
      - bank 2 (south edge) to station 2 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
-     - M1, M2, M3, M4, M5, M6, M7
+     - M1, M2, M3, M4, M5, M6
      - 1 (station 2)
      - 0
      - none
-     - 1 net on M6, M7
-     - +647.9
-     - +225.0
+     - none
+     - +650.1
+     - +171.0
    * - acknowledgment 3
      - bank 3 (south edge) to station 3 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
@@ -389,8 +389,8 @@ and propagated clocks, at the slow corner.
      - 0
      - none
      - none
-     - +765.0
-     - +130.0
+     - +794.2
+     - +34.4
    * - acknowledgment 4
      - bank 4 (north edge) to station 4 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
@@ -399,8 +399,8 @@ and propagated clocks, at the slow corner.
      - 0
      - none
      - 1 net on M6, M7
-     - +673.3
-     - +180.4
+     - +629.8
+     - +132.6
    * - acknowledgment 5
      - bank 5 (north edge) to station 5 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
@@ -408,9 +408,9 @@ and propagated clocks, at the slow corner.
      - 1 (station 5)
      - 0
      - none
-     - none
-     - +794.5
-     - +250.5
+     - 1 net on M6, M7
+     - +796.8
+     - +211.8
    * - acknowledgment 6
      - bank 6 (north edge) to station 6 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
@@ -419,18 +419,18 @@ and propagated clocks, at the slow corner.
      - 0
      - none
      - none
-     - +757.5
-     - +222.9
+     - +726.9
+     - +139.1
    * - acknowledgment 7
      - bank 7 (north edge) to station 7 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M1, M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 2
+     - 0
      - none
      - none
-     - +727.6
-     - +211.0
+     - +749.9
+     - +104.4
 
 .. list-table:: Port buses
    :header-rows: 1
@@ -448,23 +448,23 @@ and propagated clocks, at the slow corner.
    * - fab_cmd
      - West pins to u_fab_port to top, u_axi_regs, u_inv_ctrl
      - 130
-     - M1, M2, M3, M4, M5, M6, M7
+     - M1, M2, M3, M4, M5, M6
      - none
      - 30
      - none
      - none
-     - +47.3
-     - +254.5
+     - -21.8
+     - +197.5
    * - fab_rsp
      - stations 0 to 7, u_hub, u_inv_ctrl, u_lkp_port, u_walk_ctrl to u_fab_port to West pins
      - 66
-     - M1, M2, M3, M4, M5, M6, M7
+     - M1, M2, M3, M4, M5, M6
      - none
      - 4
      - none
      - none
-     - +71.9
-     - +23.2
+     - +95.1
+     - -3.9
    * - ring_ack
      - North pins to u_ring_port to top
      - 34
@@ -473,28 +473,28 @@ and propagated clocks, at the slow corner.
      - 7
      - none
      - none
-     - +243.3
-     - +525.0
+     - +189.9
+     - +455.4
    * - ring_inv
      - u_inv_ctrl to u_ring_port to North pins
      - 130
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 77
+     - 95
      - none
-     - 26 nets on M6
-     - -103.8
-     - -103.8
+     - 17 nets on M6, M7
+     - -61.8
+     - -61.8
    * - lkp_req
      - South pins to u_lkp_port to top
      - 98
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 9
+     - 10
      - none
-     - 37 nets on M6, M7
-     - +42.2
-     - -1.1
+     - 33 nets on M6, M7
+     - +58.4
+     - +25.5
    * - lkp_rsp
      - u_hub, u_inv_ctrl, u_walk_ctrl to u_lkp_port to South pins
      - 98
@@ -502,29 +502,29 @@ and propagated clocks, at the slow corner.
      - none
      - 85
      - none
-     - 51 nets on M6, M7
-     - -7.3
-     - +8.0
+     - 53 nets on M6, M7
+     - -14.9
+     - -2.3
    * - walk_fill
      - South pins to u_walk_ctrl to stations 0 to 7, top, u_axi_regs, u_hub
      - 130
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 44
+     - 42
      - none
-     - 29 nets on M6, M7
-     - +10.3
-     - -0.8
+     - 25 nets on M6, M7
+     - +23.9
+     - -45.2
    * - walk_req
      - u_ctx_table to u_walk_ctrl to South pins
      - 66
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 79
+     - 84
      - none
-     - 16 nets on M6, M7
-     - +67.2
-     - -0.8
+     - 12 nets on M6, M7
+     - -9.7
+     - +40.6
    * - axi_ar
      - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 14
@@ -533,18 +533,18 @@ and propagated clocks, at the slow corner.
      - 8
      - none
      - none
-     - +902.5
-     - +5.4
+     - +898.8
+     - +25.0
    * - axi_aw
      - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 14
-     - M1, M2, M3, M4, M5, M6, M7
+     - M1, M2, M3, M4, M5, M6
      - none
      - 8
      - none
      - none
-     - +867.5
-     - +5.4
+     - +861.9
+     - +25.0
    * - axi_b
      - u_axi_regs to East pins
      - 4
@@ -553,27 +553,27 @@ and propagated clocks, at the slow corner.
      - 0
      - none
      - none
-     - +569.8
-     - +963.8
+     - +529.8
+     - +952.9
    * - axi_r
      - u_axi_regs to East pins
      - 36
      - M1, M2, M3, M4, M5, M6
      - none
-     - 0
+     - 1
      - none
      - none
-     - +545.8
-     - +950.3
+     - +484.1
+     - +939.1
    * - axi_w
      - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 38
      - M1, M2, M3, M4, M5, M6, M7
      - none
-     - 22
+     - 23
      - none
      - none
-     - +925.6
-     - +278.2
+     - +908.2
+     - +221.5
 
 Left out as clocks, resets and scan: ``clk``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``.

@@ -97,3 +97,17 @@ um2 (73%). This database is the one routed in R32.
 
 On this database, 1,647 of the top's 44,878 cells are SLVT (3.7%, against
 28%), by ``scripts/slvt_share.tcl``.
+
+Bus plan
+--------
+
+``make bus-plan TOP_DB=build/tsu_top/8_grt.odb`` wrote the table of
+``doc/bus_plan.rst`` again from this database (53 buses). ``make
+bus-plan-check`` with the same database showed its altered copy failing,
+then failed the table on its own slack, 13 segments below zero::
+
+    bus-plan-check: the altered table fails on layers, stations, slack and a missing bus, as it should
+    bus-plan-check: ring_inv: slack in (ps) is negative, plan -61.8 and database -61.8
+    bus-plan-check: 13 differences, FAILED
+
+Every other field agrees; the failure is the top's timing.

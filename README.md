@@ -87,9 +87,9 @@ whole sign-off run, and flat timing and the budgets at eight instances
 have not run. All 128 scan chains shift clean through the top's
 global-route netlist with the route stage's port cleanup applied (R32),
 not yet on a final netlist. The bus plan table in `doc/bus_plan.rst` is
-generated from R28's global route; its check agrees with that database on
-every route, layer, station and repeater, and fails on six segments of
-negative slack. The top's size is more than twice the plan's estimate, and the
+generated from R31's global route; its check agrees with that database on
+every route, layer, station and repeater, and fails on 13 segments of
+negative slack, -61.8 ps at worst. The top's size is more than twice the plan's estimate, and the
 bank's under it with the segment cache at its largest.
 The design is not signed off.
 
