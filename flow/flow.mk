@@ -10,6 +10,8 @@ BUILD ?= build
 # cores side by side.
 NUM_CORES := 8
 BANK_CORES := 7
+# The top's detailed routing takes twelve, leaving three for the tests.
+ROUTE_CORES := 12
 
 FLOW_DIR := $(CURDIR)/flow
 BANK := $(BUILD)/tsu_bank
@@ -19,6 +21,8 @@ include flow/synth.mk
 
 STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+ROUTE_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORES) \
+  $(OPENROAD) -exit -no_init -threads $(ROUTE_CORES)
 BANK_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BANK_CORES) \
   $(OPENROAD) -exit -no_init -threads $(BANK_CORES)
 
@@ -255,7 +259,7 @@ $(TOP)/8_grt.odb: $(TOP)/grt.sum
 $(TOP)/route.sum: $(TOP)/8_grt.odb flow/scripts/detail_route.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(TOP)/9_route.odb: $(TOP)/route.sum
-	$(TOP_ENV) $(STAGE) -log $(TOP)/9_route.log flow/scripts/detail_route.tcl
+	$(TOP_ENV) $(ROUTE_STAGE) -log $(TOP)/9_route.log flow/scripts/detail_route.tcl
 
 $(TOP)/9_route.spef: $(TOP)/9_route.odb flow/scripts/extract.tcl
 	DATABASE=$(TOP)/9_route.odb SPEF=$@ $(TOP_ENV) $(STAGE) -log $(TOP)/extract.log flow/scripts/extract.tcl

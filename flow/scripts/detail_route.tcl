@@ -119,8 +119,10 @@ if {$level eq "tsu_bank"} {
 }
 
 # route
-set route_args [list -verbose 1 \
-  -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
+# The top's report follows every pass, so that its markers can be read
+# while the router still runs.
+set route_args [list -verbose 1 -output_drc $reports/route_drc.rpt \
+  -drc_report_iter_step [expr {$level eq "tsu_top" ? 1 : 10}]]
 
 # Stop the top's router after 30 passes. The bank's last few markers, at
 # SRAM pin edges, stayed from the tenth pass to the sixty-fourth, each pass

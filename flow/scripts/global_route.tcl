@@ -103,6 +103,10 @@ if {$level eq "tsu_bank"} {
 # registers of different clock gates. The first pass of hold repair had not
 # ended after 110 minutes, nor, held to 5% more cells and no margin, after
 # 27 (R28), so the top repairs setup alone here and its hold misses stand.
+# Delay cells put in front of each endpoint by flow/scripts/hold_insert.tcl
+# (not called) took the misses from 6,016 to 56 in five minutes, but their
+# 8,785 cells left overflow that the global router was still removing after
+# 50 minutes when incremental, and after 24 when full (R34).
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

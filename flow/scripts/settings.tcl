@@ -26,3 +26,14 @@ if {$level eq "tsu_bank"} {
 } else {
   set legal_reach {50 70}
 }
+
+# cell padding
+# Global placement met its 60% target on average but left the top's hub
+# at 80 to 92% of the area of 10 um squares in a band of the spine, and
+# the first pass of detailed routing there left 45,304 violations, most
+# of them on M2 beside cell pins (R32, R34). Every top cell keeps a free
+# site on each side, in global and detailed placement and in each later
+# legalization.
+if {$level eq "tsu_top"} {
+  set_placement_padding -global -left 1 -right 1
+}

@@ -1,0 +1,135 @@
+# Hold repair at the top by delay cells at the endpoints (not called)
+#
+# Meant for the top's global-route stage after setup repair, with the
+# global route's parasitics estimated, or on placement estimates ahead of a
+# full global route. At the top about 6,000 endpoints miss hold by up to
+# 145 ps: scan inputs between registers of different clock leaves, input
+# ports whose minimum delay is taken at the clock's mean arrival, and bank
+# input pins (R28, R34). The resizer's hold repair had not ended its first
+# pass after 110 minutes (R28). This script puts a short chain of delay
+# cells right in front of each missing endpoint pin, as many as its worst
+# hold slack over both corners asks for and no more than its setup slack
+# at the slow corner pays for, and checks again.
+#
+# It took the misses from 6,016 to 56 in five minutes, with 8,785 cells
+# (R34), but the global route that followed was still removing overflow
+# after 50 minutes when incremental, and after 24 when full, so the flow
+# does not call it; see the top's global-route stage.
+#
+# Each delay cell joins the fence of the register it feeds, or, in front
+# of a bank pin, the fence of the station cell that drives the pin.
+
+set hold_cell HB4xp67_ASAP7_75t_L
+# Delay of one cell on a register pin: least at the fast corner (34 ps)
+# and most at the slow corner on a falling edge (76 ps), R34's probe.
+set hold_cell_min_delay 30.0
+set hold_cell_max_delay 80.0
+set hold_target 10.0
+set hold_setup_keep 20.0
+set hold_passes 4
+
+set block [ord::get_db_block]
+set hold_master [[ord::get_db] findMaster $hold_cell]
+if {$hold_master eq "NULL"} {
+  error "hold: no master $hold_cell"
+}
+set hold_count 0
+set hold_cells {}
+
+# Endpoints below the target, worst over both corners, with their slack in
+# ps. The search takes its bound in ps and gives slacks in seconds.
+proc hold_violators {target} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $target]
+  set items {}
+  foreach end $ends {
+    lappend items [list [$end pin] [expr {[$end slack] * 1e12}]]
+  }
+  return $items
+}
+
+proc hold_insert_cell {iterm} {
+  global block hold_master hold_count hold_cells
+  set load [$iterm getInst]
+  set old [$iterm getNet]
+  set name "hold_$hold_count"
+  set inst [odb::dbInst_create $block $hold_master $name]
+  set new [odb::dbNet_create $block "${name}_net"]
+  $iterm disconnect
+  $iterm connect $new
+  [$inst findITerm A] connect $old
+  [$inst findITerm Y] connect $new
+  set box [$iterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  # fence
+  set group [$load getGroup]
+  if {$group eq "NULL"} {
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL"} {
+      set group [[$driver getInst] getGroup]
+    }
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  incr hold_count
+  lappend hold_cells $inst
+}
+
+for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+  set items [hold_violators $hold_target]
+  if {![llength $items]} break
+  set inserted 0
+  set fixed_pins 0
+  set blocked 0
+  set worst 0.0
+  foreach item $items {
+    lassign $item pin slack
+    set worst [expr {min($worst, $slack)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      puts "hold: [get_full_name $pin] is a port, left as it is ($slack ps)"
+      incr blocked
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set need [expr {int(ceil(($hold_target - $slack) / $hold_cell_min_delay))}]
+    set room [expr {int(floor(($setup - $hold_setup_keep) / $hold_cell_max_delay))}]
+    set count [expr {min($need, $room)}]
+    if {$count <= 0} {
+      incr blocked
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      hold_insert_cell $iterm
+    }
+    incr inserted $count
+    incr fixed_pins
+  }
+  puts [format "hold: pass %d, %d endpoints below %.0f ps (worst %.1f ps), %d delay cells in front of %d, %d without setup room" \
+    $pass [llength $items] $hold_target $worst $inserted $fixed_pins $blocked]
+  if {$inserted == 0} break
+}
+
+# Legalize the delay cells alone, each to the nearest free sites around its
+# endpoint. With every cell free, the legalizer moved all 47,148 cells to
+# make room for the 9,093 stacked on their pins, by 2 um on average and up
+# to 91 um, and the placement's wire grew by 22% (R34).
+set new {}
+foreach inst $hold_cells {
+  dict set new [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement -max_displacement $legal_reach
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set items [hold_violators 0.0]
+puts "hold: $hold_count delay cells in all, [llength $items] endpoints still miss hold"
