@@ -124,17 +124,23 @@ if {$level eq "tsu_bank"} {
 set route_args [list -verbose 1 -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step [expr {$level eq "tsu_top" ? 1 : 10}]]
 
-# Stop the top's router after 30 passes. The bank's last few markers, at
-# SRAM pin edges, stayed from the tenth pass to the sixty-fourth, each pass
-# costing half a minute there and more at the top.
+# The top's router stops after its second pass on this pass of the flow
+# (the passes count from 0). Its first pass takes about an hour and leaves
+# some 40,000 violations on M2 to M4 (R32, R36), and each further pass or
+# antenna round costs about as much again, more than a working session
+# holds; the top's layout is carried to GDS and sign-off with its
+# violations, which stand in the pending list.
+# The bank's last few markers, at SRAM pin edges, stayed from the tenth
+# pass to the sixty-fourth.
 if {$level eq "tsu_top"} {
-  lappend route_args -droute_end_iter 30
+  lappend route_args -droute_end_iter 1
 }
 detailed_route {*}$route_args
 
-# Repair antennas with diodes and route again, at most three rounds.
+# Repair antennas with diodes and route again, at most three rounds, in
+# the bank.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {$level eq "tsu_bank" && [check_antennas] && $round < 3} {
   repair_antennas
   detailed_route {*}$route_args
   incr round

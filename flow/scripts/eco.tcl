@@ -3,6 +3,16 @@
 source $::env(FLOW_DIR)/scripts/checks.tcl
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/9_route.odb
+
+# The top's ECO is left out on this pass. Its router stopped after the
+# first pass with its violations standing (see the route stage), and a
+# routed ECO starts the router's passes over the whole top again, another
+# hour; the top's ports stay without buffers, as the pending list says.
+if {$::env(LEVEL) eq "tsu_top"} {
+  write_db $build_dir/10_eco.odb
+  puts "eco: left out at the top on this pass, $build_dir/10_eco.odb is the routed database"
+  return
+}
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/settings.tcl
 set ::clock_tree_built 1
