@@ -106,7 +106,7 @@ antennas repaired, and copied into the build folder. It is not what
     grt: slow corner, setup WNS -91.8 ps, TNS -13224.2 ps, hold WNS -130.4 ps
     grt: fast corner, setup WNS 126.4 ps, TNS 0.0 ps, hold WNS -101.4 ps
 
-The fresh route reads setup 50 ps worse than the stage's incremental one
+Design area 108,396 um2 with the banks (73%). The fresh route reads setup 50 ps worse than the stage's incremental one
 (-41.7 ps). The worst path runs from the core reset register through the
 hub to ``u_lkp_port/out_entry[55]``, launched at 763 ps and captured at
 607 ps.

@@ -331,6 +331,36 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - passed in 14 min 47 s
+   * - R34
+     - ``tsu_top``
+     - 151fa2d
+     - global route (placement with cell padding; routed again in a scratch session)
+     - -91.8 ps (global route)
+     - -13,224.2 ps
+     - -130.4 ps, not repaired
+     - 0
+     - none
+     - 108,396 um2 with the banks (73%)
+   * - R35
+     - both
+     - 151fa2d
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - passed in 16 min 59 s
+   * - R36
+     - ``tsu_top``
+     - 91349e0
+     - detailed route, two passes (26,121 violations), no routed ECO
+     - none
+     - none
+     - none
+     - none
+     - 26,121 router markers
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -345,7 +375,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R26_bank_layout_and_signoff.rst``, ``R27_top_place_and_tree.rst``,
 ``R28_top_global_route.rst``, ``R29_ci_dry_run.rst``,
 ``R30_top_detailed_route.rst``, ``R31_top_pin_access_and_chains.rst``,
-``R32_top_detailed_route.rst`` and ``R33_ci_dry_run.rst``. R02 was the first placement of
+``R32_top_detailed_route.rst``, ``R33_ci_dry_run.rst``,
+``R34_top_padding_and_hold_cells.rst``, ``R35_ci_dry_run.rst`` and
+``R36_top_route_and_signoff.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

@@ -5,13 +5,13 @@ set build_dir $::env(BUILD_DIR)
 read_db $build_dir/9_route.odb
 
 # The top's ECO is left out on this pass. Its router stopped after the
-# first pass with its violations standing (see the route stage), and a
+# second pass with its violations standing (see the route stage), and a
 # routed ECO starts the router's passes over the whole top again, another
 # hour; the top's ports stay without buffers, as the pending list says.
 if {$::env(LEVEL) eq "tsu_top"} {
   write_db $build_dir/10_eco.odb
   puts "eco: left out at the top on this pass, $build_dir/10_eco.odb is the routed database"
-  return
+  exit 0
 }
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/settings.tcl

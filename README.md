@@ -32,7 +32,7 @@ Each figure names the run that gave it; the runs are listed in
 | item | target | measured | run |
 |---|---|---|---|
 | core clock, bank | 850 MHz (1.176 ns) at SS | +3.9 ps setup, +5.2 ps hold, routed and signed off (SIGNOFF PASS) | R26 |
-| core clock, top | 850 MHz at SS | +38.4 ps at placement with ideal clocks; -46.9 ps setup and -139.4 ps hold (unrepaired) at global route | R31 |
+| core clock, top | 850 MHz at SS | +50.8 ps at placement with ideal clocks; -91.8 ps setup and -130.4 ps hold (unrepaired) at global route | R34 |
 | by-page invalidation latency | 14 cycles | 12 cycles (RTL and both netlists) | R26 |
 | lookup hit latency | 13 cycles | 12 cycles | R26 |
 | by-page invalidation interval | 2 cycles | 1.395 cycles | R26 |
@@ -67,29 +67,28 @@ slack at both corners in both modes, power and IR drop. Its scan chains
 shift clean on the final netlist (12 of 12), and its routed utilization is
 51.6% by the project's own count.
 
-Open, each listed in `signoff/pending` with its figure: the top. R30's
-pin access failure came from OpenROAD's abstract, which covered every
-signal pin of the bank with the obstruction of its layer; the bank's
-abstracts now have their signal pins cut out (`scripts/abstract_cutouts.py`,
-checked, with OpenROAD's abstract as its failing case), and the router
-finds planar access on all of them (R31). Placed again on that abstract,
-the top's global route clears without overflow, and setup repair leaves
--46.9 ps on the routed estimate (R31). Its hold misses (-139.4 ps at the
-slow corner and -95.2 ps at the fast, most of them scan inputs between
-registers of different clock gates) stand unrepaired: regrouping the
-chains by clock arrival took the scan-input misses from 2,264 to 206, but
-its long scan nets made repair too slow to end, so the flow leaves it out
-(R31). Detailed routing now passes pin access, once the route stage puts
-the clock pin on its track inside the die; its first pass took 1 h 28 min
-and left 45,304 violations, mostly on M2 to M4, and the run was stopped
-in its second pass (R32). The top therefore has no routed database, GDS or
-whole sign-off run, and flat timing and the budgets at eight instances
-have not run. All 128 scan chains shift clean through the top's
-global-route netlist with the route stage's port cleanup applied (R32),
-not yet on a final netlist. The bus plan table in `doc/bus_plan.rst` is
-generated from R31's global route; its check agrees with that database on
-every route, layer, station and repeater, and fails on 13 segments of
-negative slack, -61.8 ps at worst. The top's size is more than twice the plan's estimate, and the
+Open, each listed in `signoff/pending` with its figure: the top. Its
+placement now keeps a free site beside every cell, and places at +50.8 ps
+with ideal clocks (R34). Its global route clears without overflow, and
+setup repair in the stage reaches -41.7 ps; the database routed on this
+pass was routed again from scratch after that repair, in a scratch session,
+and reads -91.8 ps (R34). Its hold misses (-130.4 ps at the slow corner
+and -101.4 ps at the fast) stand unrepaired: delay cells in front of each
+endpoint (`flow/scripts/hold_insert.tcl`, not called) took them from 6,016
+to 56, but their 8,785 cells left global-route overflow that was not
+cleared in 50 minutes; the cause is the spread of the top's clock
+arrivals, 669 to 806 ps at the slow corner, which the next pass takes to
+the tree (R34). Detailed routing passes pin access; its first pass took
+1 h 01 min on twelve threads and left 56,069 violations, mostly on M2 to
+M4, no fewer than without the padding (R36). On this pass the top's router
+stops after two passes and the top has no routed ECO, so its layout goes to
+GDS with its violations and without port buffers. Flat timing and the
+budgets at eight instances read the top's whole sign-off run. All 128 scan
+chains shift clean through the top's global-route netlist with the route
+stage's port cleanup applied (R32). The bus plan table in
+`doc/bus_plan.rst` is generated from R31's global route; its check agrees
+with that database on every route, layer, station and repeater, and fails
+on 13 segments of negative slack, -61.8 ps at worst. The top's size is more than twice the plan's estimate, and the
 bank's under it with the segment cache at its largest.
 The design is not signed off.
 
