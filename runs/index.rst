@@ -386,5 +386,7 @@ The pictures in ``images/`` are written by ``make images``
 ``excerpts/`` by ``scripts/risk_reports.tcl`` from the same databases.
 
 ``images/tsu_bank_route.png`` is drawn by ``make images-routed``
-(``flow/scripts/routed_image.py``) from the GDS of R20. ``signoff.csv`` holds
+(``flow/scripts/routed_image.py``) from the GDS of R20, and
+``images/tsu_top_route.png`` the same way from the top's GDS of R36, with
+its routing violations. ``signoff.csv`` holds
 the figures of R20, written by ``signoff run --record``.

@@ -20,6 +20,8 @@ OpenROAD.
 
 ![Routed bank](runs/images/tsu_bank_route.png)
 
+![Top routed with its violations (R36)](runs/images/tsu_top_route.png)
+
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the interface (`doc/interface.rst`) and the design review table
 (`doc/design_review.rst`). The runs and their records are in `runs/`.
@@ -32,7 +34,7 @@ Each figure names the run that gave it; the runs are listed in
 | item | target | measured | run |
 |---|---|---|---|
 | core clock, bank | 850 MHz (1.176 ns) at SS | +3.9 ps setup, +5.2 ps hold, routed and signed off (SIGNOFF PASS) | R26 |
-| core clock, top | 850 MHz at SS | +50.8 ps at placement with ideal clocks; -91.8 ps setup and -130.4 ps hold (unrepaired) at global route | R34 |
+| core clock, top | 850 MHz at SS | +50.8 ps at placement with ideal clocks; routed with violations: -181.1 ps setup, -136.5 ps hold (SS) and -105.5 ps (FF), hold unrepaired (sign-off) | R34, R36 |
 | by-page invalidation latency | 14 cycles | 12 cycles (RTL and both netlists) | R26 |
 | lookup hit latency | 13 cycles | 12 cycles | R26 |
 | by-page invalidation interval | 2 cycles | 1.395 cycles | R26 |
@@ -41,10 +43,11 @@ Each figure names the run that gave it; the runs are listed in
 | top size | about 17,000 cells (ceiling 34,000) | 38,983 cells at synthesis | R08 |
 | bank utilization | 52% routed | 52% (flow report) | R26 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
-| scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, all shifted clean on the final netlist | R26 |
+| scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, top 128 chains of 98 to 353 flops (44,040 with the banks'), all shifted clean on the final netlists | R26, R36 |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R20, R24 |
-| SLVT | at most 28% of cells | bank 0.7% routed, top 3.7% at global route | R26, R31 |
+| SLVT | at most 28% of cells | bank 0.7%, top 3.5%, both on the final database | R26, R36 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
+| top IR drop | the limit file's 2.5% of the rail, fed at the bump sites | 3.75% on VDD and 3.49% on VSS, failed; power check passed | R36 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18 | R20 |
 | protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
 
@@ -79,16 +82,26 @@ to 56, but their 8,785 cells left global-route overflow that was not
 cleared in 50 minutes; the cause is the spread of the top's clock
 arrivals, 669 to 806 ps at the slow corner, which the next pass takes to
 the tree (R34). Detailed routing passes pin access; its first pass took
-1 h 01 min on twelve threads and left 56,069 violations, mostly on M2 to
-M4, no fewer than without the padding (R36). On this pass the top's router
-stops after two passes and the top has no routed ECO, so its layout goes to
-GDS with its violations and without port buffers. Flat timing and the
-budgets at eight instances read the top's whole sign-off run. All 128 scan
-chains shift clean through the top's global-route netlist with the route
-stage's port cleanup applied (R32). The bus plan table in
-`doc/bus_plan.rst` is generated from R31's global route; its check agrees
-with that database on every route, layer, station and repeater, and fails
-on 13 segments of negative slack, -61.8 ps at worst. The top's size is more than twice the plan's estimate, and the
+1 h 01 min on twelve threads and left 56,069 violations, its second 26,121,
+all in the spine between 170 and 380 um, where the hub's logic shares 40 um
+with every east-west bus; padding did not lower them (R36). On this pass
+the top's router stops after those two passes and the top has no routed
+ECO, so the top went to GDS with its violations and without port buffers,
+and its whole sign-off run ends in failures (R36): DRC and LVS from the
+routing violations (LVS finds 982 shorts, one of them VDD to VSS), slack
+(setup -181.1 ps, hold -136.5 ps), clock skew and slew, port buffers, IR
+drop (3.75% against 2.5%), gate-level simulation (the bank controller's
+assertion is checked before the top's reset reaches the bank), unlisted
+constant outputs and unread inputs, the scan inputs' crossings and the
+bank's LEF obstructions on two implant layers; design, bench, coverage,
+mutants, equivalence, power, placement, grid, corners and the SDC checks
+pass. Flat timing across both levels and the budgets at all eight
+instances ran on the sign-off outputs and fail on the top's timing (R36);
+inside a bank setup is +3.9 ps and hold +3.7 ps. All 128 scan chains shift
+clean on the top's final netlist, and the bus plan table in
+`doc/bus_plan.rst` is generated from the top's final database; its check
+agrees on every route, layer, station and repeater and fails on 21
+segments of negative slack, -181.1 ps at worst (R36). The top's size is more than twice the plan's estimate, and the
 bank's under it with the segment cache at its largest.
 The design is not signed off.
 
