@@ -354,13 +354,13 @@ clocks ("none" below means the stage was not run).
    * - R36
      - ``tsu_top``
      - 91349e0
-     - detailed route, two passes (26,121 violations), no routed ECO
+     - GDS after two routing passes, no routed ECO; whole sign-off run, failed
+     - -181.1 ps (sign-off, SS)
+     - -45,690 ps (sign-off, SS)
+     - -136.5 ps (SS), -105.5 ps (FF), not repaired
      - none
-     - none
-     - none
-     - none
-     - 26,121 router markers
-     - none
+     - 26,121 router markers; sign-off DRC failed
+     - 108,394 um2 with the banks (73%)
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
