@@ -181,6 +181,27 @@ The LVS shorts include one between VDD and VSS, which the routing
 violations in the spine make; the drop check reads its figures without
 them.
 
+The run's last checks and its verdict, after 43 min 28 s::
+
+    FAIL  routing      4 of 39 items passed, 2597 s
+    fail rules/Cut_Short/V2: 140 in build/signoff/tsu_top/routing/violations.txt: bank_rsp_data[143] and u_hub/g_station[2].u_station/_131_ at 346.149 170.415 um, clknet_0_clock_gate_copy_138_net and u_hub/net7127 at 280.881 161.919 um, clknet_0_clock_gate_copy_172_net and u_hub/net
+    fail rules/Cut_Short/V3: 34 in build/signoff/tsu_top/routing/violations.txt: VDD and net6948 at 346.548 147.141 um, VDD and net8964 at 238.548 155.781 um, VDD and u_ctx_table/_0535_ at 351.947 140.661 um and 31 more
+    fail rules/Cut_Short/V4: 32 in build/signoff/tsu_top/routing/violations.txt: clknet_0_clk_tap_2_net_regs and u_hub/_04292_ at 282.012 151.068 um, clknet_0_clk_tap_2_net_regs and u_hub/_05053_ at 282.108 151.068 um, clknet_0_u_hub/g_record[14].record_clk and clknet_0_u_hub/g_reco
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    error run: runs/signoff.csv has no row for tsu_top: run once with --record, and commit it
+    figures: bench_lookup_latency_cycles=12 bench_inv_latency_cycles=12 bench_sweep_cycles=140 bench_inv_interval_cycles=1.395 synth_cells=39126 die_area_um2=1.5026e+05 core_area_um2=1.4946e+05 cell_area_um2=7939.6 wire_length_um=7.5791e+05 power_mw=204.83 period_ns=1.176 setup_slack_ns=-0.18112 hold_slack_ns=-0.13648 timed_endpoints=46225 exceptions=8 excepted_endpoints=326 max_delays_ns=11.176
+    SIGNOFF FAIL tsu_top (not signed off): 18 passed; failed: gatesim, structure, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    real	43m27.780s
+
+The router's own check of the layout (``routing``) fails on the same
+markers as the detailed route, shorts and cut spacing among them. The
+``record`` check asks for the top's row in ``runs/signoff.csv``, which a
+whole run with ``--record`` writes. The figures give the top's power as
+204.83 mW with every bank at its own 23.81 mW; the power check passed.
+
 Flat timing and budgets
 -----------------------
 

@@ -47,7 +47,7 @@ Each figure names the run that gave it; the runs are listed in
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R20, R24 |
 | SLVT | at most 28% of cells | bank 0.7%, top 3.5%, both on the final database | R26, R36 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
-| top IR drop | the limit file's 2.5% of the rail, fed at the bump sites | 3.75% on VDD and 3.49% on VSS, failed; power check passed | R36 |
+| top power and IR drop | 2.5% of the rail, fed at the bump sites | 204.83 mW, power passed; 3.75% on VDD and 3.49% on VSS, failed | R36 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18 | R20 |
 | protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
 
@@ -87,15 +87,16 @@ all in the spine between 170 and 380 um, where the hub's logic shares 40 um
 with every east-west bus; padding did not lower them (R36). On this pass
 the top's router stops after those two passes and the top has no routed
 ECO, so the top went to GDS with its violations and without port buffers,
-and its whole sign-off run ends in failures (R36): DRC and LVS from the
-routing violations (LVS finds 982 shorts, one of them VDD to VSS), slack
+and its whole sign-off run (43 minutes) ends in SIGNOFF FAIL (R36): DRC,
+LVS and the router's own check from the routing violations (LVS finds 982 shorts, one of them VDD to VSS), slack
 (setup -181.1 ps, hold -136.5 ps), clock skew and slew, port buffers, IR
 drop (3.75% against 2.5%), gate-level simulation (the bank controller's
 assertion is checked before the top's reset reaches the bank), unlisted
 constant outputs and unread inputs, the scan inputs' crossings and the
-bank's LEF obstructions on two implant layers; design, bench, coverage,
-mutants, equivalence, power, placement, grid, corners and the SDC checks
-pass. Flat timing across both levels and the budgets at all eight
+bank's LEF obstructions on two implant layers, and the missing row of
+the top in `runs/signoff.csv`; design, bench, coverage, mutants,
+equivalence, power (204.83 mW), placement, grid, corners, levels, goals
+and the SDC checks pass. Flat timing across both levels and the budgets at all eight
 instances ran on the sign-off outputs and fail on the top's timing (R36);
 inside a bank setup is +3.9 ps and hold +3.7 ps. All 128 scan chains shift
 clean on the top's final netlist, and the bus plan table in
