@@ -127,9 +127,8 @@ set route_args [list -verbose 1 -output_drc $reports/route_drc.rpt \
 # The top's router stops after its second pass on this pass of the flow
 # (the passes count from 0). Its first pass takes about an hour and leaves
 # some 40,000 violations on M2 to M4 (R32, R36), and each further pass or
-# antenna round costs about as much again, more than a working session
-# holds; the top's layout is carried to GDS and sign-off with its
-# violations, which stand in the pending list.
+# antenna round costs about as much again; the top's layout is carried to
+# GDS and sign-off with its violations, which stand in the pending list.
 # The bank's last few markers, at SRAM pin edges, stayed from the tenth
 # pass to the sixty-fourth.
 if {$level eq "tsu_top"} {
