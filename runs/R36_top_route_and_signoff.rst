@@ -245,3 +245,12 @@ Both failing cases failed as they must::
     flat-timing-broken: the parasitics check names 22074 drivers of g_bank[5].u_bank without parasitics, against 0 in the clean session, as it should
     flat-timing-broken: setup WNS falls from -181.1 ps to -581.1 ps and the check fails, as it should
     budgets-broken: the tighter budgets fail on 1344 more late ports, as they should
+
+Recording run
+-------------
+
+The same whole run again with ``--record`` (``--out`` a folder of its
+own), 50 min 46 s, wrote the top's row in ``signoff.csv``; with every miss
+now on the pending list it ends open::
+
+    SIGNOFF OPEN tsu_top (not signed off): 18 passed; open: gatesim, structure, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record

@@ -93,8 +93,9 @@ LVS and the router's own check from the routing violations (LVS finds 982 shorts
 drop (3.75% against 2.5%), gate-level simulation (the bank controller's
 assertion is checked before the top's reset reaches the bank), unlisted
 constant outputs and unread inputs, the scan inputs' crossings and the
-bank's LEF obstructions on two implant layers, and the missing row of
-the top in `runs/signoff.csv`; design, bench, coverage, mutants,
+bank's LEF obstructions on two implant layers; a second whole run with
+`--record` wrote the top's row in `runs/signoff.csv` and ends SIGNOFF OPEN,
+every miss on the pending list; design, bench, coverage, mutants,
 equivalence, power (204.83 mW), placement, grid, corners, levels, goals
 and the SDC checks pass. Flat timing across both levels and the budgets at all eight
 instances ran on the sign-off outputs and fail on the top's timing (R36);
