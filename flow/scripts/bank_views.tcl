@@ -6,24 +6,52 @@ read_db $::env(DATABASE)
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/settings.tcl
 
-# Read the bank's SDC with the tree built and without a driving cell on
-# the clock port, which the timing model would otherwise count into every
-# arc.
+# one corner a session
+set corner [lindex $corners 0]
+
+# Read the bank's SDC with the tree built and without any driving cell:
+# the timing model would count a driving cell's delay into every arc,
+# while the top times its own drivers into the bank's pins. The SDC leaves
+# out the clock port's under timing_view; the data inputs' are left out
+# here, by reading the SDC with set_driving_cell turned off. A scratch fast
+# view with the data inputs' driving cell moved the arcs by about 2.5 ps
+# (R43).
 set ::timing_view 1
 set ::clock_tree_built 1
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {
+  puts "views: driving cell left out on [llength [lindex $args end]] ports"
+}
 read_constraints $::env(SDC_FILE)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+
+# The clock pin's edge. The model is scalar in its input transition, so
+# the bank's first clock buffer is timed under the edge that the top's last
+# balance buffer, a BUFx12f, gives the bank's clock pin; under an ideal
+# edge the views understated the bank's clock insertion (R43). The figures
+# are the mean edge at the top's eight bank clock pins with that buffer,
+# measured per corner on the routed top of R41 (24 to 32 ps at SS, 20 to
+# 28 ps at TT, 18 to 27 ps at FF; R44).
+set clock_edge [dict get {slow 27 typical 22 fast 21} $corner]
+set_input_transition $clock_edge [get_ports clk]
+puts "views: clock pin edge $clock_edge ps at $corner"
 
 # Extract the routed wires, or estimate them on a database that has none.
+# The extracted wires are timed from their SPEF, read back: timed straight
+# from the extraction in the same session, the coupling capacitance was
+# left out, and the bank's clock reached an input register 29 ps earlier at
+# FF than with the SPEF that sign-off extracts from the same layout (R44).
 if {[[ord::get_db_block] designIsRouted 1]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  puts "views: parasitics extracted from the routed wires"
+  write_spef $build_dir/views_$corner.spef
+  read_spef $build_dir/views_$corner.spef
+  puts "views: parasitics extracted from the routed wires, read back from $build_dir/views_$corner.spef"
 } else {
   estimate_parasitics -placement
   puts "views: parasitics estimated from placement"
 }
 
-# one corner a session
-set corner [lindex $corners 0]
 write_timing_model -library_name tsu_bank_$corner $build_dir/tsu_bank_$corner.lib
 puts "views: written $build_dir/tsu_bank_$corner.lib"
 

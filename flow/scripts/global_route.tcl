@@ -122,8 +122,11 @@ if {$level eq "tsu_bank"} {
   write_db $build_dir/8_grt_setup.odb
 }
 
-# Repair the top's hold misses by delay cells in front of each endpoint,
-# then route it again.
+# Route the top in full, then repair its hold misses by delay cells in
+# front of each endpoint and route only their nets, incrementally: after
+# a full route of the delay cells the route needed about 27 extra
+# iterations (R37), and the incremental form gave -125.0 ps setup and
+# +9.7/-4.2 ps hold (SS/FF) on the same database (R37).
 # At the top, 6,079 endpoints missed hold, most of them scan inputs between
 # registers of different clock gates, and the resizer's first pass of hold
 # repair had not ended after 110 minutes (R28). The delay cells took the
@@ -132,8 +135,11 @@ if {$level eq "tsu_bank"} {
 if {$level eq "tsu_top"} {
   buffer_port_nets
   detailed_placement -max_displacement $legal_reach
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_timing.rpt -verbose
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   source $::env(FLOW_DIR)/scripts/hold_insert.tcl
-  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_hold.rpt -verbose
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_hold.rpt
 }
 
 # Add diodes where the routed estimate breaks an antenna rule.

@@ -13,13 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and straps
 # M1 and M2 rails and M5 straps serve the top's own cells, as in the bank.
 # M8 and M9 straps cover the whole die and carry the supply from the bumps
-# on M9, which stand on a 40 um grid.
+# on M9, which stand on a 40 um grid. The M8 straps stand on a 10.196 um
+# pitch from 4.044 um, so that they meet the banks' rows at their
+# midlines, and M9 on a 5 um pitch: the drop read 3.76% and 3.49% on the
+# 10 um grid, and 1.57% and 1.91% on this one in the same model (R38).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.196 -offset 4.044
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

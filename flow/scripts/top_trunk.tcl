@@ -263,10 +263,13 @@ proc hang_banks {} {
     }
 
     # Each new buffer goes between the tap's net and the one before it.
+    # The first one drives its side's pins: at the bank pairs a BUFx4 gave
+    # their clock pins 51 ps of edge at SS and a BUFx12f gives 25 ps (R43),
+    # the edge that the bank's views assume.
     set loads $side
     for {set added 1} {$added <= $count} {incr added} {
       set load_pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-      insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_balance_${column}_$added
+      insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell [expr {$added == 1 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}] -buffer_name clk_balance_${column}_$added
       set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
       set loads [list [$buffer findITerm A]]
     }
