@@ -22,201 +22,201 @@ and propagated clocks, at the slow corner.
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 251
+     - 220
      - none
      - none
-     - -1.4
-     - +849.7
+     - -71.6
+     - +875.5
    * - command 1
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 1 to bank 1 (south edge)
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 151
+     - 143
      - none
      - none
-     - -31.9
-     - +777.8
+     - -82.2
+     - +743.8
    * - command 2
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 2 to bank 2 (south edge)
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 194
+     - 200
      - none
-     - 2 nets on M6, M7
-     - +56.1
-     - +854.6
+     - none
+     - +15.5
+     - +807.1
    * - command 3
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 3 to bank 3 (south edge)
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 245
+     - 256
      - none
-     - 2 nets on M6, M7
-     - +10.0
-     - +751.4
+     - none
+     - -167.2
+     - +721.6
    * - command 4
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 4 to bank 4 (north edge)
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 267
+     - 249
      - none
      - none
-     - +1.3
-     - +850.2
+     - -85.1
+     - +873.5
    * - command 5
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 5 to bank 5 (north edge)
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 138
+     - 132
      - none
      - none
-     - -45.5
-     - +772.3
+     - -47.9
+     - +692.8
    * - command 6
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 6 to bank 6 (north edge)
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 169
+     - 174
      - none
-     - 2 nets on M6, M7
-     - +81.6
-     - +860.0
+     - none
+     - +15.2
+     - +804.7
    * - command 7
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 7 to bank 7 (north edge)
      - 152
      - M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 244
+     - 255
      - none
-     - 2 nets on M6, M7
-     - -4.5
-     - +789.0
+     - none
+     - -161.6
+     - +704.1
    * - lookup 0
      - stations 1 to 3, u_hub, u_lkp_port to station 0 to bank 0 (south edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 154
+     - 141
      - none
-     - none
-     - +88.2
-     - +882.5
+     - 1 net on M6, M7
+     - +99.8
+     - +883.9
    * - lookup 1
      - stations 0, 2, 3, u_hub, u_lkp_port to station 1 to bank 1 (south edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 81
+     - 80
      - none
-     - none
-     - +175.0
-     - +810.2
+     - 1 net on M6, M7
+     - +136.4
+     - +785.5
    * - lookup 2
      - stations 0, 1, 3, u_hub, u_lkp_port to station 2 to bank 2 (south edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 75
+     - 82
      - none
-     - 2 nets on M6, M7
-     - +204.4
-     - +908.4
+     - 4 nets on M6, M7
+     - +161.9
+     - +876.5
    * - lookup 3
      - stations 0 to 2, u_hub, u_lkp_port to station 3 to bank 3 (south edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 129
+     - 122
      - none
-     - 2 nets on M6, M7
-     - +83.2
-     - +806.3
+     - 3 nets on M6, M7
+     - +99.9
+     - +786.7
    * - lookup 4
      - stations 5 to 7, u_hub, u_lkp_port to station 4 to bank 4 (north edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 159
+     - 143
      - none
-     - none
-     - +134.3
-     - +879.0
+     - 1 net on M6, M7
+     - +141.3
+     - +864.1
    * - lookup 5
      - stations 4, 6, 7, u_hub, u_lkp_port to station 5 to bank 5 (north edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 83
+     - 84
      - none
-     - none
-     - +155.6
-     - +800.3
+     - 1 net on M6, M7
+     - +252.2
+     - +782.0
    * - lookup 6
      - stations 4, 5, 7, u_hub, u_lkp_port to station 6 to bank 6 (north edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 82
+     - 84
      - none
-     - 2 nets on M6, M7
-     - +282.2
-     - +880.5
+     - 4 nets on M6, M7
+     - +256.8
+     - +860.6
    * - lookup 7
      - stations 4 to 6, u_hub, u_lkp_port to station 7 to bank 7 (north edge)
      - 44
      - M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 130
+     - 122
      - none
-     - 2 nets on M6, M7
-     - +123.2
-     - +821.4
+     - 3 nets on M6, M7
+     - +104.3
+     - +790.3
    * - reset and settings 0
      - u_axi_regs to station 0 to bank 0 (south edge)
      - 4
      - M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 23
+     - 22
      - none
      - none
-     - +412.7
-     - +850.7
+     - +369.7
+     - +896.5
    * - reset and settings 1
      - u_axi_regs to station 1 to bank 1 (south edge)
      - 4
      - M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 10
+     - 11
      - none
      - none
-     - +536.6
-     - +831.9
+     - +449.0
+     - +786.2
    * - reset and settings 2
      - u_axi_regs to station 2 to bank 2 (south edge)
      - 4
      - M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 7
+     - 9
      - none
      - none
-     - +711.4
-     - +925.6
+     - +698.1
+     - +874.1
    * - reset and settings 3
      - u_axi_regs to station 3 to bank 3 (south edge)
      - 4
      - M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 8
+     - 10
      - none
      - none
-     - +459.5
-     - +804.4
+     - +502.9
+     - +726.8
    * - reset and settings 4
      - u_axi_regs to station 4 to bank 4 (north edge)
      - 4
@@ -225,38 +225,38 @@ and propagated clocks, at the slow corner.
      - 21
      - none
      - none
-     - +499.8
-     - +909.8
+     - +378.6
+     - +893.2
    * - reset and settings 5
      - u_axi_regs to station 5 to bank 5 (north edge)
      - 4
      - M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 14
+     - 16
      - none
      - none
-     - +338.7
-     - +836.8
+     - +347.1
+     - +784.9
    * - reset and settings 6
      - u_axi_regs to station 6 to bank 6 (north edge)
      - 4
      - M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 6
+     - 9
      - none
      - none
-     - +758.1
-     - +938.3
+     - +688.8
+     - +862.9
    * - reset and settings 7
      - u_axi_regs to station 7 to bank 7 (north edge)
      - 4
      - M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 6
+     - 8
      - none
      - none
-     - +669.2
-     - +757.5
+     - +649.8
+     - +726.8
 
 .. list-table:: Buses from the banks to the hub
    :header-rows: 1
@@ -276,161 +276,161 @@ and propagated clocks, at the slow corner.
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 41
+     - 40
      - none
      - 2 nets on M6, M7
-     - +624.6
-     - -10.6
+     - +616.8
+     - -28.7
    * - response 1
      - bank 1 (south edge) to station 1 to stations 0, 2, 3, top, u_hub, u_lkp_port
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 200
+     - 166
      - none
-     - 10 nets on M6, M7
-     - +638.0
-     - -9.3
+     - 13 nets on M6, M7
+     - +602.7
+     - +9.8
    * - response 2
      - bank 2 (south edge) to station 2 to stations 0, 1, 3, top, u_hub, u_lkp_port
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 2)
-     - 59
+     - 56
      - none
-     - 1 net on M6, M7
-     - +620.0
-     - -68.1
+     - none
+     - +641.9
+     - -48.5
    * - response 3
      - bank 3 (south edge) to station 3 to stations 0 to 2, top, u_hub, u_lkp_port
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 95
+     - 92
      - none
      - none
-     - +628.3
-     - -59.9
+     - +710.0
+     - -54.4
    * - response 4
      - bank 4 (north edge) to station 4 to stations 5 to 7, top, u_hub, u_lkp_port
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 48
+     - 50
      - none
      - none
-     - +595.2
-     - -67.9
+     - +614.6
+     - -31.1
    * - response 5
      - bank 5 (north edge) to station 5 to stations 4, 6, 7, top, u_hub, u_lkp_port
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 5)
-     - 79
+     - 84
      - none
      - none
-     - +661.1
-     - +49.0
+     - +716.6
+     - +32.8
    * - response 6
      - bank 6 (north edge) to station 6 to stations 4, 5, 7, top, u_hub, u_lkp_port
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 48
+     - 39
      - none
      - none
-     - +750.1
-     - -99.3
+     - +722.0
+     - -53.0
    * - response 7
      - bank 7 (north edge) to station 7 to stations 4 to 6, top, u_hub, u_lkp_port
      - 80
      - M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 88
+     - 61
      - none
-     - 2 nets on M6, M7
-     - +687.1
-     - -111.6
+     - none
+     - +738.8
+     - -76.4
    * - acknowledgment 0
      - bank 0 (south edge) to station 0 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M2, M3, M4, M5, M6, M7
      - 1 (station 0)
-     - 9
+     - 1
      - none
      - none
-     - +684.1
-     - -147.5
+     - +626.0
+     - -166.6
    * - acknowledgment 1
      - bank 1 (south edge) to station 1 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M2, M3, M4, M5, M6, M7
      - 1 (station 1)
-     - 24
+     - 17
      - none
      - none
-     - +787.0
-     - -77.9
+     - +699.2
+     - -133.8
    * - acknowledgment 2
      - bank 2 (south edge) to station 2 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 1 (station 2)
-     - 3
+     - 1
      - none
-     - none
-     - +647.7
-     - +36.1
+     - 1 net on M6
+     - +644.3
+     - -11.7
    * - acknowledgment 3
      - bank 3 (south edge) to station 3 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M2, M3, M4, M5, M6, M7
      - 1 (station 3)
-     - 30
+     - 16
      - none
-     - none
-     - +755.6
-     - +42.5
+     - 1 net on M6, M7
+     - +669.2
+     - +34.9
    * - acknowledgment 4
      - bank 4 (north edge) to station 4 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M2, M3, M4, M5, M6, M7
      - 1 (station 4)
-     - 3
+     - 2
      - none
      - none
-     - +700.6
-     - -75.4
+     - +627.3
+     - -100.2
    * - acknowledgment 5
      - bank 5 (north edge) to station 5 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 1 (station 5)
-     - 23
+     - 15
      - none
      - none
-     - +773.8
-     - -129.0
+     - +720.7
+     - -114.4
    * - acknowledgment 6
      - bank 6 (north edge) to station 6 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M2, M3, M4, M5, M6, M7
      - 1 (station 6)
-     - 6
+     - 4
      - none
      - none
-     - +643.3
-     - +38.1
+     - +609.0
+     - -5.2
    * - acknowledgment 7
      - bank 7 (north edge) to station 7 to top, u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - M2, M3, M4, M5, M6, M7
      - 1 (station 7)
-     - 23
+     - 4
      - none
      - none
-     - +719.5
-     - +39.3
+     - +658.7
+     - +73.5
 
 .. list-table:: Port buses
    :header-rows: 1
@@ -450,130 +450,130 @@ and propagated clocks, at the slow corner.
      - 130
      - M2, M3, M4, M5, M6, M7
      - none
-     - 369
+     - 489
      - none
      - none
-     - +35.2
-     - +301.1
+     - -42.4
+     - +277.7
    * - fab_rsp
      - stations 0 to 7, u_hub, u_inv_ctrl, u_lkp_port, u_walk_ctrl to u_fab_port to West pins
      - 66
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
      - 5
      - none
      - none
-     - +84.0
-     - +7.2
+     - +63.3
+     - -37.3
    * - ring_ack
      - North pins to u_ring_port to top
      - 34
      - M2, M3, M4, M5, M6, M7
      - none
-     - 113
+     - 141
      - none
      - none
-     - +197.8
-     - +426.1
+     - +167.6
+     - +516.5
    * - ring_inv
      - u_inv_ctrl to u_ring_port to North pins
      - 130
      - M2, M3, M4, M5, M6, M7
      - none
-     - 121
+     - 131
      - none
      - 20 nets on M6
-     - -25.5
-     - -25.5
+     - -10.8
+     - -10.8
    * - lkp_req
      - South pins to u_lkp_port to top
      - 98
      - M2, M3, M4, M5, M6, M7
      - none
-     - 282
+     - 303
      - none
-     - 45 nets on M6, M7
-     - -4.0
-     - +9.9
+     - 37 nets on M6, M7
+     - -88.6
+     - -3.2
    * - lkp_rsp
      - u_hub, u_inv_ctrl, u_walk_ctrl to u_lkp_port to South pins
      - 98
      - M2, M3, M4, M5, M6, M7
      - none
-     - 56
+     - 60
      - none
-     - 52 nets on M6, M7
-     - -161.8
-     - -18.0
+     - 43 nets on M6, M7
+     - -173.2
+     - -64.2
    * - walk_fill
      - South pins to u_walk_ctrl to stations 0 to 7, top, u_axi_regs, u_hub
      - 130
      - M2, M3, M4, M5, M6, M7
      - none
-     - 328
+     - 409
      - none
-     - 42 nets on M6, M7
-     - +68.7
-     - -7.8
+     - 27 nets on M6, M7
+     - +5.0
+     - -167.2
    * - walk_req
      - u_ctx_table to u_walk_ctrl to South pins
      - 66
      - M2, M3, M4, M5, M6, M7
      - none
-     - 74
+     - 76
      - none
-     - 19 nets on M6, M7
-     - -130.4
-     - -51.6
+     - 8 nets on M6, M7
+     - -195.3
+     - -72.5
    * - axi_ar
      - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 14
      - M2, M3, M4, M5, M6
      - none
-     - 23
+     - 22
      - none
      - none
-     - +793.3
-     - -26.2
+     - +803.3
+     - -72.3
    * - axi_aw
      - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 14
      - M2, M3, M4, M5, M6
      - none
-     - 24
+     - 22
      - none
      - none
-     - +698.8
-     - -26.2
+     - +710.3
+     - -72.3
    * - axi_b
      - u_axi_regs to East pins
      - 4
      - M2, M3, M4, M5, M6
      - none
-     - 5
+     - 2
      - none
      - none
-     - +444.0
-     - +926.2
+     - +536.6
+     - +923.3
    * - axi_r
      - u_axi_regs to East pins
      - 36
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - 48
+     - 63
      - none
      - none
-     - +357.6
-     - +911.7
+     - +307.7
+     - +915.8
    * - axi_w
      - East pins to u_axi_regs to top, u_ctx_table, u_ring_port
      - 38
      - M2, M3, M4, M5, M6, M7
      - none
-     - 45
+     - 43
      - none
      - none
-     - +900.5
-     - +237.8
+     - +893.6
+     - +221.9
 
 Left out as clocks, resets and scan: ``clk``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``.

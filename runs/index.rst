@@ -431,6 +431,36 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - hub columns 47 to 65% full in the final layout; no trial moved them
+   * - R44
+     - both
+     - ee05912
+     - bank views written again; top from its power grid to GDS; whole sign-off run
+     - -195.3 ps (sign-off, SS)
+     - -79.5 ns (sign-off, SS)
+     - -49.0 ps (SS), -23.2 ps (FF), sign-off
+     - none
+     - 11,072 router markers; 3,984 DRC markers
+     - 109,366 um2 with the banks (73%)
+   * - R45
+     - both
+     - ee05912
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - passed in 12 min 0 s
+   * - R46
+     - ``tsu_top``
+     - ee05912
+     - global route with the early clock groups lifted, scratch session
+     - -132.1 ps (global route, SS)
+     - -28,836 ps
+     - -39.5 ps (SS), -17.1 ps (FF)
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -450,7 +480,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R36_top_route_and_signoff.rst``, ``R37_top_density_hold_and_route.rst``,
 ``R38_top_ir_study.rst``, ``R39_ci_dry_run.rst`` and
 ``R40_bank_checks_after_reset.rst``, ``R41_top_third_route_pass.rst``,
-``R42_ci_dry_run.rst`` and ``R43_top_congestion_trials.rst``. R02 was the first placement of
+``R42_ci_dry_run.rst``, ``R43_top_congestion_trials.rst``,
+``R44_top_new_layout.rst``, ``R45_ci_dry_run.rst`` and
+``R46_top_clock_lift_trial.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -461,7 +493,7 @@ from R07 and R09.
 
 ``images/tsu_bank_route.png`` is drawn by ``make images-routed``
 (``flow/scripts/routed_image.py``) from the GDS of R20, and
-``images/tsu_top_route.png`` the same way from the top's GDS of R41, with
-its routing violations. ``signoff.csv`` holds the figures written by
-``signoff run --record``, each level's from its last recording run (the
-top's from R41, the bank's from R40, whose figures equal R26's).
+``images/tsu_top_route.png`` the same way from the top's GDS of R44, with
+its routing violations, M1 to M7 only. ``signoff.csv`` holds the figures
+written by ``signoff run --record``, each level's from its last recording
+run (the top's from R44, the bank's from R40, whose figures equal R26's).

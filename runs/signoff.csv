@@ -19,16 +19,16 @@ tsu_top,bench_inv_interval_cycles,1.395
 tsu_top,bench_inv_latency_cycles,12
 tsu_top,bench_lookup_latency_cycles,12
 tsu_top,bench_sweep_cycles,140
-tsu_top,cell_area_um2,8875.5
+tsu_top,cell_area_um2,8912.49
 tsu_top,core_area_um2,149465
 tsu_top,die_area_um2,150258
 tsu_top,excepted_endpoints,326
 tsu_top,exceptions,8
-tsu_top,hold_slack_ns,-0.026607
+tsu_top,hold_slack_ns,-0.049019
 tsu_top,max_delays_ns,11.176
 tsu_top,period_ns,1.176
-tsu_top,power_mw,204.968
-tsu_top,setup_slack_ns,-0.169219
+tsu_top,power_mw,205.124
+tsu_top,setup_slack_ns,-0.195308
 tsu_top,synth_cells,39126
 tsu_top,timed_endpoints,46225
-tsu_top,wire_length_um,783578
+tsu_top,wire_length_um,785653

@@ -11,10 +11,12 @@ index = view.load_layout(gds, True)
 view.max_hier()
 print("image: read %s" % gds)
 
-# Draw each metal layer in a colour of its own, lower layers first, and
-# leave out the rest. The GDS numbers follow the kit's layer map.
-metals = [("M1", 19), ("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M6", 60), ("M7", 70), ("M8", 80), ("M9", 90)]
-colours = ["#9db7d8", "#e07b6a", "#6fb36f", "#e0a040", "#9a72c0", "#3fb0c0", "#d0c040", "#909090", "#606060"]
+# Draw each metal layer up to M7 in a colour of its own, lower layers
+# first, and leave out the rest. M8 and M9 carry only the supply, and the
+# top's M9 straps at a 5 um pitch hid every wire below them (R44). The GDS
+# numbers follow the kit's layer map.
+metals = [("M1", 19), ("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M6", 60), ("M7", 70)]
+colours = ["#9db7d8", "#e07b6a", "#6fb36f", "#e0a040", "#9a72c0", "#3fb0c0", "#d0c040"]
 view.clear_layers()
 for (name, number), colour in zip(metals, colours):
   node = pya.LayerPropertiesNode()
