@@ -13,3 +13,12 @@ R44's global route ran beside it on eight threads::
 It passed in 12 min 0 s. The failing lines in its log are the broken
 copies of the floorplan check and of the four-state check, each of which
 must fail.
+
+The same on a fresh clone of commit 3a23146, which holds R44's records,
+pending rows, README and the regenerated bus plan table, with nothing
+beside it::
+
+    ci: done
+    real	11m45.220s
+
+It passed in 11 min 45 s.

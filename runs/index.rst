@@ -443,14 +443,14 @@ clocks ("none" below means the stage was not run).
      - 109,366 um2 with the banks (73%)
    * - R45
      - both
-     - ee05912
-     - CI on a clean checkout
+     - ee05912, 3a23146
+     - CI on a clean checkout, twice
      - none
      - none
      - none
      - none
      - none
-     - passed in 12 min 0 s
+     - passed in 12 min 0 s and 11 min 45 s
    * - R46
      - ``tsu_top``
      - ee05912
