@@ -269,7 +269,7 @@ $(TOP)/9_route.spef: $(TOP)/9_route.odb flow/scripts/extract.tcl
 
 # The top's ECO chooses threshold swaps on the extracted wires, then makes
 # them on the routed database in a session of its own (eco_apply.tcl).
-$(TOP)/eco.sum: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/port_buffers.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+$(TOP)/eco.sum: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(TOP)/10_eco.odb: $(TOP)/eco.sum
 	rm -f $(TOP)/eco_swaps.tsv

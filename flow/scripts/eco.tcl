@@ -26,26 +26,7 @@ set db [ord::get_db]
 # estimate (coupling capacitance and via resistance on the spine's long
 # nets); 234 threshold swaps took it to +3.6 ps (R54's trial).
 if {$level eq "tsu_top"} {
-  proc eco_footprint {master} {
-    set pins {}
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend pins [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-    # Obstructions on metal and cut layers only: the implant layers are
-    # what differs between the twins.
-    set obstructions {}
-    foreach box [$master getObstructions] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-        lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    return [list [$master getWidth] [$master getHeight] [lsort $pins] [lsort $obstructions]]
-  }
+  source $::env(FLOW_DIR)/scripts/eco_common.tcl
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
@@ -76,56 +57,10 @@ if {$level eq "tsu_top"} {
   repair_timing -setup -setup_margin 15 -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
-  # Hold misses at the fast corner: one cell of each failing path, the
-  # launching register first, becomes its twin of the next slower
-  # threshold (SLVT to LVT, LVT to RVT) where setup through its output
-  # keeps 25 ps, more than one such step adds. In R48 the two hold misses
-  # in sign-off ran straight from a register's QN to the next register's
-  # scan input, -1.9 ps at FF. With 40 ps, R55 kept 2 misses (-0.4 ps).
-  proc eco_slower_twin {name} {
-    if {[regexp {^(.+)_ASAP7_75t_SL$} $name -> base]} { return ${base}_ASAP7_75t_L }
-    if {[regexp {^(.+)_ASAP7_75t_L$} $name -> base]} { return ${base}_ASAP7_75t_R }
-    return ""
-  }
-  for {set pass 1} {$pass <= 6} {incr pass} {
-    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
-    if {![llength $ends]} break
-    # A path's pins run from its endpoint back through the launching
-    # register into the clock tree, so the search ends at the register.
-    # Each path's output pins are taken first, and the cells swapped last:
-    # a slack query or a swap frees the paths found (an assertion in the
-    # timer, R55).
-    set candidates {}
-    foreach end $ends {
-      set outputs {}
-      foreach pin [[$end path] pins] {
-        if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
-        lappend outputs $pin
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential]} break
-      }
-      lappend candidates $outputs
-    }
-    set slower {}
-    foreach outputs $candidates {
-      foreach pin $outputs {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [[$inst getMaster] getName]
-        set twin [eco_slower_twin $master]
-        if {$twin ne "" && ![string match *xp* $master] && ![string match ICG* $master]
-            && [get_property $pin slack_max] >= 25.0} {
-          dict set slower [$inst getName] $twin
-          break
-        }
-      }
-    }
-    set count [llength $ends]
-    set ends {}
-    dict for {name twin} $slower {
-      replace_cell [sta::find_instance $name] $twin
-    }
-    puts [format "eco: hold pass %d, %d endpoints below 0 ps at FF, %d cells made slower" $pass $count [dict size $slower]]
-    if {![dict size $slower]} break
-  }
+  # Hold is repaired in eco_apply.tcl, on the swapped database timed
+  # afresh: here the router's incremental mode estimates again the nets of
+  # every cell that a hold pass swaps, and R56's hold passes, judged on
+  # those estimates, left -9.7 ps at FF in sign-off.
   global_route -end_incremental
   # Every cell must still be the one that the wires were routed to.
   set swapped 0

@@ -8,13 +8,7 @@ read_db $build_dir/9_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc eco_wired_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { incr count }
-  }
-  return $count
-}
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 
 set wired [eco_wired_nets $block]
 set cells [llength [$block getInsts]]
@@ -37,27 +31,88 @@ while {[gets $swaps line] >= 0} {
 }
 close $swaps
 
-# The swaps must leave every wire where it was.
-if {[eco_wired_nets $block] != $wired || [llength [$block getInsts]] != $cells} {
-  error "eco: $wired routed nets and $cells cells before the swaps, [eco_wired_nets $block] and [llength [$block getInsts]] after"
-}
-puts "eco: $swapped cells swapped, $wired routed nets kept"
-write_db $build_dir/10_eco.odb
-puts "eco: written $build_dir/10_eco.odb"
-
 # Time the result afresh on the extracted wires. In the session that
 # chose the swaps, the router's incremental mode estimates again the nets
-# of every swapped cell after the hold passes, and R56's read -2,129.6 ps
-# of setup there against +11.5 ps here.
+# of every swapped cell, and R56's read -2,129.6 ps of setup there after
+# its hold passes against +11.5 ps here.
 source $::env(FLOW_DIR)/scripts/setup.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 foreach corner $corners {
   read_spef -corner $corner $build_dir/9_route.spef
 }
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  puts [format "eco: timed afresh, %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
-    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-    [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+eco_report "timed afresh after $swapped setup swaps" $corners
+
+# Hold misses at the fast corner: one cell of each failing path, the
+# launching register first, becomes its twin of the next slower threshold
+# where setup through its output keeps 25 ps, more than one such step
+# adds. The wires' parasitics are the extraction's, which no swap
+# changes, so each pass is judged on the routed database's own timing.
+# In R48 the two hold misses in sign-off ran straight from a register's
+# QN to the next register's scan input, -1.9 ps at FF; in R56 from the
+# walk controller's response registers to the lookup port's entries,
+# -9.7 ps.
+set held_swaps [open $build_dir/eco_hold_swaps.tsv w]
+set hold_swapped 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} break
+  # A path's pins run from its endpoint back through the launching
+  # register into the clock tree, so the search ends at the register.
+  # Each path's output pins are taken first, and the cells swapped last:
+  # a slack query or a swap frees the paths found (an assertion in the
+  # timer, R55).
+  set candidates {}
+  foreach end $ends {
+    set outputs {}
+    foreach pin [[$end path] pins] {
+      if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
+      lappend outputs $pin
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential]} break
+    }
+    lappend candidates $outputs
+  }
+  set slower {}
+  foreach outputs $candidates {
+    foreach pin $outputs {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      set twin [eco_slower_twin $master]
+      if {$twin ne "" && ![string match *xp* $master] && ![string match ICG* $master]
+          && [get_property $pin slack_max] >= 25.0} {
+        dict set slower [$inst getName] [list $master $twin]
+        break
+      }
+    }
+  }
+  set count [llength $ends]
+  set ends {}
+  dict for {name change} $slower {
+    lassign $change master twin
+    if {[eco_footprint [$db findMaster $master]] ne [eco_footprint [$db findMaster $twin]]} {
+      error "eco: $master and $twin differ in pins or size"
+    }
+    replace_cell [sta::find_instance $name] $twin
+    puts $held_swaps [join [list $name $master $twin] \t]
+    incr hold_swapped
+  }
+  puts [format "eco: hold pass %d, %d endpoints below 0 ps at FF, %d cells made slower" $pass $count [dict size $slower]]
+  if {![dict size $slower]} break
+  # A swap takes the extracted parasitics off the nets of the cell's pins
+  # (R56's figures after its hold passes, -1,857.5 ps of setup with the
+  # extraction read once, R58's trial), so it is read again before the
+  # next pass judges setup.
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/9_route.spef
+  }
 }
+close $held_swaps
+eco_report "after $hold_swapped hold swaps" $corners
+
+# The swaps must leave every wire where it was.
+if {[eco_wired_nets $block] != $wired || [llength [$block getInsts]] != $cells} {
+  error "eco: $wired routed nets and $cells cells before the swaps, [eco_wired_nets $block] and [llength [$block getInsts]] after"
+}
+puts "eco: $swapped setup and $hold_swapped hold swaps made, $wired routed nets kept"
+write_db $build_dir/10_eco.odb
+puts "eco: written $build_dir/10_eco.odb"

@@ -154,6 +154,20 @@ if {$level eq "tsu_top"} {
   detailed_placement -max_displacement $legal_reach
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design_last.rpt
 
+  # Scan inputs are timed for hold as in shift: from the minimum input
+  # delay of 0 against the mean clock arrival of each chain's clock (the
+  # shift constraints), in place of the functional constraints' false
+  # path. Without it no stage repaired them, and R56's sign-off read
+  # -16.2 ps at FF in shift from scan_in[97] to a lookup port scan input.
+  unset_path_exceptions -hold -from [get_ports scan_in*]
+  set control_chain 127
+  set chain_inputs {}
+  for {set chain 0} {$chain < 128} {incr chain} {
+    if {$chain != $control_chain} { lappend chain_inputs "scan_in\[$chain\]" }
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $chain_inputs]
+  set_input_delay {*}[at_mean_arrival ctl_clk] -min 0 [get_ports "scan_in\[$control_chain\]"]
+
   estimate_parasitics -global_routing
   global_route -start_incremental
   source $::env(FLOW_DIR)/scripts/hold_insert.tcl

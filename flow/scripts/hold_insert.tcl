@@ -17,10 +17,14 @@ set hold_cell HB4xp67_ASAP7_75t_L
 # and most at the slow corner on a falling edge (76 ps), R34's probe.
 set hold_cell_min_delay 30.0
 set hold_cell_max_delay 80.0
-# Hold is repaired to 15 ps on the routed estimate: at 10 ps, two scan
+# Hold is repaired to 25 ps on the routed estimate: at 10 ps, two scan
 # inputs in the walk controller missed by 1.9 ps at FF in sign-off after
-# detailed routing (R48).
-set hold_target 15.0
+# detailed routing (R48); at 15 ps the walk controller's response
+# registers missed at the lookup port's entries by 9.7 ps at FF (R56),
+# where the extracted clock reached the port's entries 62 ps later than
+# the routed estimate had it at FF (318 against 380 ps), a 150 um branch
+# from its tap down the channel between banks 5 and 6.
+set hold_target 25.0
 set hold_setup_keep 20.0
 set hold_passes 4
 

@@ -114,22 +114,40 @@ set sensor_x2 [expr {$sensor_x2 + $keep}]
 set sensor_y2 [expr {$sensor_y2 + $keep}]
 odb::dbBlockage_create $block $sensor_x1 $sensor_y1 $sensor_x2 $sensor_y2
 
-# Split every row that crosses the site and its margin, so that no tap
-# lands in them.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $sensor_y1 || [$box yMin] >= $sensor_y2} continue
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set west_sites [expr {($sensor_x1 - [$box xMin]) / $site_width}]
-  set east_x [expr {[$box xMin] + $site_width * int(ceil(double($sensor_x2 - [$box xMin]) / $site_width))}]
-  set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
-  odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $site_width
+# Split every row that crosses a box, so that no tap or cell lands in it.
+proc split_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($x1 - [$box xMin]) / $site_width}]
+    set east_x [expr {[$box xMin] + $site_width * int(ceil(double($x2 - [$box xMin]) / $site_width))}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $site_width
+  }
 }
+
+# The site and its margin
+split_rows $sensor_x1 $sensor_y1 $sensor_x2 $sensor_y2
+
+# The router's last markers in every layout stood at one crossing of the
+# supply: the M5 strap pair at x = 238.3 um (the power grid's strap 44
+# from the core's west edge) with the M8 straps at y = 136 to 140 um, on
+# the spine's south edge beside station 5 and the hub's centre, with M4
+# and M6 wires against the stacks' pads (R48: 4 markers, R55: 3, R56:
+# 13). Cells keep off that crossing, 0.8 um round the M5 straps, so that
+# no pin there needs access beside the stacks.
+set hot [lmap value {237.47 135.60 239.38 141.00} {expr {int(round($value * $dbu))}}]
+odb::dbBlockage_create $block {*}$hot
+split_rows {*}$hot
+puts [format "floorplan: cells kept off the supply crossing at (%.2f, %.2f) to (%.2f, %.2f) um" {*}[lmap value $hot {expr {$value / double($dbu)}}]]
 
 # rows, keep-outs and taps
 # A 2 um keep-out around each bank leaves its pins and edge straps free.

@@ -17,11 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pitch from 4.044 um, so that they meet the banks' rows at their
 # midlines, and M9 on a 5 um pitch: the drop read 3.76% and 3.49% on the
 # 10 um grid, and 1.57% and 1.91% on this one in the same model (R38).
+# Each M8 strap of 1.6 um is drawn as two of 0.7 um, 0.5 um apart (the
+# M8 spacing for wide straps), so that each crossing with an M5 strap
+# takes two via stacks of eight rows of cuts (below); the pair of a net
+# spans the same 4 um as before, centred where the single strap was.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.196 -offset 4.044
+add_pdn_stripe -grid core -layer M8 -width 0.7 -spacing 0.5 -pitch 10.196 -offset 3.444 -nets {VDD VDD VSS VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -36,8 +40,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 # cuts at both ends: both rules pass (R55), but the stacks' resistance
 # took the VSS drop to 2.587% against 2.5% (R55). Single V6 and V7 cuts,
 # sixteen a stack, stood at different heights, and their M7 pads broke M7
-# spacing on 34,125 markers (R56), so the eight rows stay until stacks
-# with more cuts and one M6 and M7 pad each are drawn.
+# spacing on 34,125 markers (R56). So each stack keeps eight rows, and
+# each crossing has two stacks, one on each strap of the pair: 0.6 um M6
+# and M7 pads 0.6 um apart. In the project's own drop model the VSS drop
+# fell from 2.73% to 1.68% and VDD from 2.60% to 2.50% with the second
+# stack (R58's trial; the model read R55's grid 0.1 to 0.3 points above
+# sign-off's 2.59% and 2.28%).
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -47,6 +55,63 @@ define_pdn_grid -name bank -voltage_domains CORE -macro -cells tsu_bank -halo {1
 add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
+
+# Outside the banks, one stack a crossing: the top's own cells draw a
+# small share of the current, and each stack's M6 pad closes the M6
+# tracks beside it, which carry the spine's east-west buses. Of each pair
+# of M8 straps of a net, the upper one keeps no stack from M5 there.
+set block [ord::get_db_block]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tsu_bank"} { lappend banks [$inst getBBox] }
+}
+set removed 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set straps [lsort -unique -integer -index 0 $straps]
+  set upper {}
+  foreach lower [lrange $straps 0 end-1] next [lrange $straps 1 end] {
+    if {[lindex $next 0] - [lindex $lower 1] <= 500} { lappend upper $next }
+  }
+  set doomed {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      # The stack: its three vias and the M6 and M7 pads drawn with them.
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![regexp {^(VIA56|via6_7|via7_8)} [$via getName]]} continue
+      } elseif {[[$box getTechLayer] getName] ni {M6 M7}} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set in_bank 0
+      foreach bbox $banks {
+        if {$x >= [$bbox xMin] && $x <= [$bbox xMax] && $y >= [$bbox yMin] && $y <= [$bbox yMax]} { set in_bank 1 }
+      }
+      if {$in_bank} continue
+      foreach strap $upper {
+        if {$y >= [lindex $strap 0] && $y <= [lindex $strap 1]} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+  }
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+puts "pdn: $removed vias and pads of the second stack at each crossing outside the banks removed"
 
 check_supplies
 write_db $build_dir/3_pdn.odb
