@@ -78,7 +78,10 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       set inst [sta::sta_to_db_inst [$pin instance]]
       set master [[$inst getMaster] getName]
       set twin [eco_slower_twin $master]
-      if {$twin ne "" && ![string match *xp* $master] && ![string match ICG* $master]
+      # Sizes kept out of repair (settings) are taken here too, since a
+      # threshold twin keeps the function: in R58 the last hold miss, -1.5
+      # ps at FF from walk_req_ready, had no other cell with a slower twin.
+      if {$twin ne "" && ![string match ICG* $master]
           && [get_property $pin slack_max] >= 25.0} {
         dict set slower [$inst getName] [list $master $twin]
         break
@@ -109,10 +112,72 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 close $held_swaps
 eco_report "after $hold_swapped hold swaps" $corners
 
+# Setup misses left through hold delay cells, which the choosing session
+# holds (its repair would turn a delay cell into a buffer): on each
+# failing path the delay cell nearest the endpoint becomes its twin of
+# the next faster threshold, and is turned back if hold through it then
+# misses. In R58 three port inputs of the lookup port missed setup by up
+# to 22.2 ps after the threshold swaps, each through four delay cells
+# whose last drove the long wire to its register (12.4 fF, 179 ps slew).
+set chain_swaps [open $build_dir/eco_chain_swaps.tsv w]
+set chain_swapped 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} break
+  set count [llength $ends]
+  set chosen {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isSequential]} break
+      set master [[$inst getMaster] getName]
+      if {[string match HB* $master] && [eco_faster_twin $master] ne ""} {
+        dict set chosen [$inst getName] [list $master [eco_faster_twin $master]]
+        break
+      }
+    }
+  }
+  set ends {}
+  dict for {name change} $chosen {
+    lassign $change master twin
+    if {[eco_footprint [$db findMaster $master]] ne [eco_footprint [$db findMaster $twin]]} {
+      error "eco: $master and $twin differ in pins or size"
+    }
+    replace_cell [sta::find_instance $name] $twin
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/9_route.spef
+  }
+  set kept 0
+  set reverted 0
+  dict for {name change} $chosen {
+    lassign $change master twin
+    set output [get_pins -of_objects [get_cells [list $name]] -filter "direction == output"]
+    if {[get_property $output slack_min] < 0.0} {
+      replace_cell [sta::find_instance $name] $master
+      incr reverted
+    } else {
+      puts $chain_swaps [join [list $name $master $twin] \t]
+      incr kept
+    }
+  }
+  if {$reverted} {
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/9_route.spef
+    }
+  }
+  incr chain_swapped $kept
+  puts [format "eco: delay chain pass %d, %d endpoints below 0 ps at SS, %d delay cells made faster, %d turned back for hold" $pass $count $kept $reverted]
+  if {!$kept} break
+}
+close $chain_swaps
+eco_report "after $chain_swapped delay cells made faster" $corners
+
 # The swaps must leave every wire where it was.
 if {[eco_wired_nets $block] != $wired || [llength [$block getInsts]] != $cells} {
   error "eco: $wired routed nets and $cells cells before the swaps, [eco_wired_nets $block] and [llength [$block getInsts]] after"
 }
-puts "eco: $swapped setup and $hold_swapped hold swaps made, $wired routed nets kept"
+puts "eco: $swapped setup, $hold_swapped hold and $chain_swapped delay chain swaps made, $wired routed nets kept"
 write_db $build_dir/10_eco.odb
 puts "eco: written $build_dir/10_eco.odb"

@@ -30,6 +30,13 @@ proc eco_slower_twin {name} {
   return ""
 }
 
+# The twin of the next faster threshold (RVT to LVT, LVT to SLVT), or ""
+proc eco_faster_twin {name} {
+  if {[regexp {^(.+)_ASAP7_75t_R$} $name -> base]} { return ${base}_ASAP7_75t_L }
+  if {[regexp {^(.+)_ASAP7_75t_L$} $name -> base]} { return ${base}_ASAP7_75t_SL }
+  return ""
+}
+
 proc eco_wired_nets {block} {
   set count 0
   foreach net [$block getNets] {

@@ -17,14 +17,19 @@ set hold_cell HB4xp67_ASAP7_75t_L
 # and most at the slow corner on a falling edge (76 ps), R34's probe.
 set hold_cell_min_delay 30.0
 set hold_cell_max_delay 80.0
-# Hold is repaired to 25 ps on the routed estimate: at 10 ps, two scan
-# inputs in the walk controller missed by 1.9 ps at FF in sign-off after
-# detailed routing (R48); at 15 ps the walk controller's response
-# registers missed at the lookup port's entries by 9.7 ps at FF (R56),
-# where the extracted clock reached the port's entries 62 ps later than
-# the routed estimate had it at FF (318 against 380 ps), a 150 um branch
-# from its tap down the channel between banks 5 and 6.
+# Hold is repaired on the routed estimate to 15 ps at scan inputs and 25
+# ps at every other endpoint. At 10 ps, two scan inputs in the walk
+# controller missed by 1.9 ps at FF in sign-off after detailed routing
+# (R48); at 15 ps the walk controller's response registers missed at the
+# lookup port's entries by 9.7 ps at FF (R56), where the extracted clock
+# reached the port's entries 62 ps later than the routed estimate had it
+# at FF (318 against 380 ps), a 150 um branch from its tap down the
+# channel between banks 5 and 6. At 25 ps for every endpoint, 9,555
+# endpoints were below target against 1,412 at 15 ps, most of them scan
+# inputs between neighbouring flops, and the stage put in 10,582 delay
+# cells (R58's first global route, stopped).
 set hold_target 25.0
+set hold_scan_target 15.0
 set hold_setup_keep 20.0
 set hold_passes 4
 
@@ -39,13 +44,37 @@ set hold_cells {}
 # Endpoints below the target, worst over both corners, with their slack in
 # ps. The search takes its bound in ps and gives slacks in seconds.
 proc hold_violators {target} {
+  global hold_scan_target
   set ends [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $target]
   set items {}
   foreach end $ends {
-    lappend items [list [$end pin] [expr {[$end slack] * 1e12}]]
+    set pin [$end pin]
+    set slack [expr {[$end slack] * 1e12}]
+    set goal [hold_goal $pin $target]
+    if {$slack >= $goal} continue
+    # The path's other input pins, from the endpoint back to the
+    # launching register, taken before any slack query frees the path.
+    set legs {}
+    foreach leg [lrange [[$end path] pins] 1 end] {
+      if {[$leg is_top_level_port]} break
+      set inst [sta::sta_to_db_inst [$leg instance]]
+      if {[[$inst getMaster] isSequential]} break
+      if {[sta::pin_direction $leg] eq "input"} { lappend legs $leg }
+    }
+    lappend items [list $pin $slack $goal $legs]
   }
   return $items
+}
+
+# The target of one endpoint: the scan target at a scan input (a flop's SI
+# or a bank's scan_in), the given one elsewhere, never above the given one.
+proc hold_goal {pin target} {
+  global hold_scan_target
+  if {[regexp {/(SI|scan_in(\[[0-9]+\])?)$} [get_full_name $pin]]} {
+    return [expr {min($target, $hold_scan_target)}]
+  }
+  return $target
 }
 
 proc hold_insert_cell {iterm} {
@@ -83,9 +112,10 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
   set inserted 0
   set fixed_pins 0
   set blocked 0
+  set legs_used 0
   set worst 0.0
   foreach item $items {
-    lassign $item pin slack
+    lassign $item pin slack goal legs
     set worst [expr {min($worst, $slack)}]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
@@ -94,9 +124,26 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
       continue
     }
     set setup [get_property $pin slack_max]
-    set need [expr {int(ceil(($hold_target - $slack) / $hold_cell_min_delay))}]
+    set need [expr {int(ceil(($goal - $slack) / $hold_cell_min_delay))}]
     set room [expr {int(floor(($setup - $hold_setup_keep) / $hold_cell_max_delay))}]
     set count [expr {min($need, $room)}]
+    # Without setup room at the endpoint, the delay goes in front of the
+    # first input pin back along the failing path whose own setup slack
+    # pays for all of it: an endpoint shared with a setup-critical path
+    # keeps its time, and only the failing leg is slowed. In R58's first
+    # global route the walk controller's response registers missed hold
+    # at the lookup port's entries by 8.0 ps on 34 such endpoints.
+    if {$count < $need} {
+      foreach leg $legs {
+        set leg_room [expr {int(floor(([get_property $leg slack_max] - $hold_setup_keep) / $hold_cell_max_delay))}]
+        if {$leg_room >= $need} {
+          set iterm [sta::sta_to_db_pin $leg]
+          set count $need
+          incr legs_used
+          break
+        }
+      }
+    }
     if {$count <= 0} {
       incr blocked
       continue
@@ -107,8 +154,8 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
     incr inserted $count
     incr fixed_pins
   }
-  puts [format "hold: pass %d, %d endpoints below %.0f ps (worst %.1f ps), %d delay cells in front of %d, %d without setup room" \
-    $pass [llength $items] $hold_target $worst $inserted $fixed_pins $blocked]
+  puts [format "hold: pass %d, %d endpoints below %.0f ps (%.0f ps at scan inputs; worst %.1f ps), %d delay cells in front of %d (%d of them on the failing leg), %d without setup room" \
+    $pass [llength $items] $hold_target $hold_scan_target $worst $inserted $fixed_pins $legs_used $blocked]
   if {$inserted == 0} break
 }
 
