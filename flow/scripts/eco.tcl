@@ -7,11 +7,17 @@ read_db $build_dir/9_route.odb
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/settings.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
+# The extraction is read before the constraints: the port budgets count
+# from the register whose clock arrival is nearest the mean, which the
+# constraints find when they are read. Read first, they found it on
+# unannotated wires, 21 ps before sign-off's at SS, and R58's ECO read
+# +2.9 ps of setup where sign-off read -18.0 ps on 23 port inputs;
+# read after the extraction, the same database reads -18.0 ps here too.
 foreach corner $corners {
   read_spef -corner $corner $build_dir/9_route.spef
 }
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set db [ord::get_db]
 

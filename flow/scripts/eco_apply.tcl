@@ -37,10 +37,11 @@ close $swaps
 # its hold passes against +11.5 ps here.
 source $::env(FLOW_DIR)/scripts/setup.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+# The extraction first, then the constraints, as in eco.tcl.
 foreach corner $corners {
   read_spef -corner $corner $build_dir/9_route.spef
 }
+read_constraints $::env(SDC_FILE)
 eco_report "timed afresh after $swapped setup swaps" $corners
 
 # Hold misses at the fast corner: one cell of each failing path, the
