@@ -23,7 +23,7 @@ the fast corner (FF).
      - station 0
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 143
+     - BUF 141
      - none
      - none
    * - command 1
@@ -32,7 +32,7 @@ the fast corner (FF).
      - station 1
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 113
+     - BUF 127
      - none
      - none
    * - command 2
@@ -41,7 +41,7 @@ the fast corner (FF).
      - station 2
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 183
+     - BUF 178
      - none
      - none
    * - command 3
@@ -50,7 +50,7 @@ the fast corner (FF).
      - station 3
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 255
+     - BUF 252
      - none
      - none
    * - command 4
@@ -59,7 +59,7 @@ the fast corner (FF).
      - station 4
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 135
+     - BUF 140
      - none
      - none
    * - command 5
@@ -68,7 +68,7 @@ the fast corner (FF).
      - station 5
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 130
+     - BUF 127
      - none
      - none
    * - command 6
@@ -77,7 +77,7 @@ the fast corner (FF).
      - station 6
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 168
+     - BUF 154
      - none
      - none
    * - command 7
@@ -86,7 +86,7 @@ the fast corner (FF).
      - station 7
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 236
+     - BUF 233
      - none
      - none
    * - lookup 0
@@ -95,7 +95,7 @@ the fast corner (FF).
      - station 0
      - M2, M3, M4, M5, M6, M7
      - M2, M3
-     - BUF 106
+     - BUF 98
      - none
      - none
    * - lookup 1
@@ -104,7 +104,7 @@ the fast corner (FF).
      - station 1
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4
-     - BUF 79
+     - BUF 73
      - none
      - none
    * - lookup 2
@@ -112,8 +112,8 @@ the fast corner (FF).
      - 44
      - station 2
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6, M7
-     - BUF 70
+     - M2, M3
+     - BUF 57, HB 6
      - none
      - none
    * - lookup 3
@@ -121,8 +121,8 @@ the fast corner (FF).
      - 44
      - station 3
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6, M7
-     - BUF 123
+     - M2, M3
+     - BUF 117
      - none
      - none
    * - lookup 4
@@ -131,7 +131,7 @@ the fast corner (FF).
      - station 4
      - M2, M3, M4, M5, M6, M7
      - M2, M3
-     - BUF 107
+     - BUF 99
      - none
      - none
    * - lookup 5
@@ -140,7 +140,7 @@ the fast corner (FF).
      - station 5
      - M2, M3, M4, M5, M6, M7
      - M2, M3
-     - BUF 82
+     - BUF 61
      - none
      - none
    * - lookup 6
@@ -148,8 +148,8 @@ the fast corner (FF).
      - 44
      - station 6
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6, M7
-     - BUF 60
+     - M2, M3
+     - BUF 52, HB 9
      - none
      - none
    * - lookup 7
@@ -157,60 +157,60 @@ the fast corner (FF).
      - 44
      - station 7
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6, M7
-     - BUF 122
+     - M2, M3
+     - BUF 117
      - none
      - none
    * - reset and settings 0
      - u_axi_regs to station 0 to bank 0 (south edge)
      - 4
      - station 0
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - BUF 13
+     - BUF 11, HB 1
      - none
      - none
    * - reset and settings 1
      - u_axi_regs to station 1 to bank 1 (south edge)
      - 4
      - station 1
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - BUF 10
+     - BUF 8, HB 1
      - none
      - none
    * - reset and settings 2
      - u_axi_regs to station 2 to bank 2 (south edge)
      - 4
      - station 2
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - BUF 7
+     - BUF 6, HB 3
      - none
      - none
    * - reset and settings 3
      - u_axi_regs to station 3 to bank 3 (south edge)
      - 4
      - station 3
-     - M2, M3, M4, M5
+     - M2, M3, M4, M5, M6
      - none
-     - none
+     - HB 4
      - none
      - none
    * - reset and settings 4
      - u_axi_regs to station 4 to bank 4 (north edge)
      - 4
      - station 4
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - BUF 13
+     - BUF 11
      - none
      - none
    * - reset and settings 5
      - u_axi_regs to station 5 to bank 5 (north edge)
      - 4
      - station 5
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
      - BUF 10
      - none
@@ -219,9 +219,9 @@ the fast corner (FF).
      - u_axi_regs to station 6 to bank 6 (north edge)
      - 4
      - station 6
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - BUF 5
+     - BUF 5, HB 2
      - none
      - none
    * - reset and settings 7
@@ -230,7 +230,7 @@ the fast corner (FF).
      - station 7
      - M2, M3, M4, M5
      - none
-     - none
+     - HB 4
      - none
      - none
 
@@ -251,8 +251,8 @@ the fast corner (FF).
      - 80
      - station 0
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4
-     - BUF 30
+     - M2, M3, M4, M5
+     - BUF 32, HB 26
      - none
      - none
    * - response 1
@@ -261,16 +261,16 @@ the fast corner (FF).
      - station 1
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5
-     - BUF 6, HB 21
+     - BUF 6, HB 44
      - none
      - none
    * - response 2
      - bank 2 (south edge) to station 2 to stations 0, 1, 3, 4, 5, 6, 7, u_hub, u_lkp_port
      - 80
      - station 2
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - BUF 23, HB 27
+     - BUF 27, HB 33
      - none
      - none
    * - response 3
@@ -278,8 +278,8 @@ the fast corner (FF).
      - 80
      - station 3
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6, M7
-     - BUF 36, HB 12
+     - M2, M3, M4, M5
+     - BUF 36, HB 23
      - none
      - none
    * - response 4
@@ -287,35 +287,35 @@ the fast corner (FF).
      - 80
      - station 4
      - M2, M3, M4, M5, M6, M7
-     - M6, M7
-     - BUF 31
-     - 1 on M6, M7
+     - none
+     - BUF 29, HB 23
+     - none
      - none
    * - response 5
      - bank 5 (north edge) to station 5 to stations 0, 1, 2, 3, 4, 6, 7, u_hub, u_lkp_port
      - 80
      - station 5
      - M2, M3, M4, M5, M6, M7
-     - M6, M7
-     - BUF 10, HB 9
-     - 2 on M6, M7
+     - none
+     - BUF 7, HB 28
+     - none
      - none
    * - response 6
      - bank 6 (north edge) to station 6 to stations 0, 1, 2, 3, 4, 5, 7, u_hub, u_lkp_port
      - 80
      - station 6
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5
-     - BUF 18, HB 21
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 21, HB 40
+     - 1 on M6, M7
      - none
    * - response 7
      - bank 7 (north edge) to station 7 to stations 0 to 6, u_hub, u_lkp_port
      - 80
      - station 7
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6
-     - BUF 29, HB 2
+     - M2, M3, M4, M5, M6, M7
+     - BUF 31, HB 25
      - none
      - none
    * - acknowledgment 0
@@ -323,17 +323,17 @@ the fast corner (FF).
      - 14
      - station 0
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
      - none
+     - HB 10
      - none
      - none
    * - acknowledgment 1
      - bank 1 (south edge) to station 1 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - station 1
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - HB 8
+     - HB 11
      - none
      - none
    * - acknowledgment 2
@@ -350,16 +350,16 @@ the fast corner (FF).
      - 14
      - station 3
      - M2, M3, M4, M5, M6, M7
-     - none
-     - HB 1
+     - M2, M3, M4, M5
+     - HB 8
      - none
      - none
    * - acknowledgment 4
      - bank 4 (north edge) to station 4 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - station 4
-     - M2, M3, M4, M5, M6, M7
-     - none
+     - M2, M3, M4, M5, M6
+     - M2, M3
      - none
      - none
      - none
@@ -368,17 +368,17 @@ the fast corner (FF).
      - 14
      - station 5
      - M2, M3, M4, M5, M6, M7
-     - none
-     - none
+     - M2, M3
+     - HB 11
      - none
      - none
    * - acknowledgment 6
      - bank 6 (north edge) to station 6 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - station 6
-     - M2, M3, M4, M5, M6, M7
-     - none
-     - HB 1
+     - M2, M3, M4, M5, M6
+     - M2, M3
+     - HB 11
      - none
      - none
    * - acknowledgment 7
@@ -386,8 +386,8 @@ the fast corner (FF).
      - 14
      - station 7
      - M2, M3, M4, M5, M6, M7
-     - none
-     - none
+     - M2, M3, M4
+     - HB 8
      - none
      - none
 
@@ -409,16 +409,16 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 111, HB 171
+     - BUF 110, HB 224
      - none
      - none
    * - fab_rsp
      - stations 0 to 7, u_hub, u_inv_ctrl, u_lkp_port, u_walk_ctrl to u_fab_port to West pins
      - 66
      - none
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - none
-     - BUF 11
+     - BUF 16
      - none
      - none
    * - ring_ack
@@ -427,17 +427,17 @@ the fast corner (FF).
      - none
      - none
      - M2, M3, M4, M5, M6, M7
-     - BUF 37, HB 92
+     - BUF 37, HB 125
      - none
      - none
    * - ring_inv
      - u_inv_ctrl to u_ring_port to North pins
      - 130
      - none
-     - M2, M3, M4, M5
+     - M2, M3
      - M2, M3, M4, M5, M6, M7
-     - BUF 142
-     - 31 on M6, M7
+     - BUF 148, HB 4
+     - 37 on M6, M7
      - none
    * - lkp_req
      - South pins to u_lkp_port to none
@@ -445,17 +445,17 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 121, HB 240
-     - 31 on M6, M7
+     - BUF 111, HB 271
+     - 26 on M6, M7
      - none
    * - lkp_rsp
      - u_hub, u_inv_ctrl, u_walk_ctrl to u_lkp_port to South pins
      - 98
      - none
-     - none
+     - M2, M3, M4, M5, M6
      - M2, M3, M4, M5, M6, M7
-     - BUF 59
-     - 43 on M6, M7
+     - BUF 57, HB 1
+     - 45 on M6, M7
      - none
    * - walk_fill
      - South pins to u_walk_ctrl to stations 0 to 7, u_axi_regs, u_hub
@@ -463,8 +463,8 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 110, HB 158
-     - 23 on M6, M7
+     - BUF 100, HB 220
+     - 14 on M6, M7
      - none
    * - walk_req
      - u_ctx_table to u_walk_ctrl to South pins
@@ -472,8 +472,8 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 64, HB 11
-     - 10 on M6, M7
+     - BUF 83, HB 44
+     - 15 on M6, M7
      - none
    * - axi_ar
      - East pins to u_axi_regs to u_ctx_table, u_ring_port
@@ -481,7 +481,7 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6
      - M2, M3, M4, M5, M6
-     - BUF 22
+     - BUF 26, HB 2
      - none
      - none
    * - axi_aw
@@ -490,7 +490,7 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6
      - M2, M3, M4, M5, M6
-     - BUF 25
+     - BUF 29, HB 2
      - none
      - none
    * - axi_b
@@ -498,8 +498,8 @@ the fast corner (FF).
      - 4
      - none
      - M2, M3, M4, M5, M6
-     - M2, M3, M4, M5
-     - BUF 2
+     - M2, M3
+     - BUF 2, HB 1
      - none
      - none
    * - axi_r
@@ -507,8 +507,8 @@ the fast corner (FF).
      - 36
      - none
      - M2, M3, M4, M5, M6
-     - M2, M3, M4, M5, M6, M7
-     - BUF 2, HB 1
+     - M2, M3, M4, M5, M6
+     - BUF 2, HB 33
      - none
      - none
    * - axi_w
@@ -517,7 +517,7 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 51
+     - BUF 50, HB 2
      - none
      - none
 
@@ -530,427 +530,427 @@ the fast corner (FF).
      - hold at FF (ps)
    * - command 0
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 0
-     - +27.3
-     - +86.2
+     - +46.8
+     - +88.3
    * - command 0
      - station 0 to bank 0 (south edge)
-     - +737.8
-     - +34.3
+     - +743.9
+     - +55.1
    * - command 1
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 1
-     - +121.9
-     - +53.1
+     - +48.9
+     - +40.5
    * - command 1
      - station 1 to bank 1 (south edge)
-     - +729.1
-     - +55.9
+     - +732.1
+     - +59.3
    * - command 2
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 2
-     - +8.9
-     - +62.1
+     - +104.7
+     - +64.7
    * - command 2
      - station 2 to bank 2 (south edge)
-     - +742.0
-     - +70.3
+     - +773.6
+     - +45.0
    * - command 3
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 3
-     - -76.0
-     - +170.9
+     - +17.1
+     - +132.9
    * - command 3
      - station 3 to bank 3 (south edge)
-     - +738.1
-     - +57.4
+     - +740.0
+     - +58.6
    * - command 4
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 4
-     - +30.7
-     - +91.4
+     - +53.6
+     - +88.2
    * - command 4
      - station 4 to bank 4 (north edge)
-     - +754.5
-     - +31.5
+     - +743.5
+     - +56.2
    * - command 5
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 5
-     - +102.1
-     - +57.5
+     - +34.6
+     - +45.2
    * - command 5
      - station 5 to bank 5 (north edge)
-     - +753.2
-     - +62.9
+     - +750.4
+     - +61.9
    * - command 6
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 6
-     - +8.7
-     - +77.7
+     - +91.3
+     - +67.2
    * - command 6
      - station 6 to bank 6 (north edge)
-     - +722.4
-     - +59.7
+     - +765.4
+     - +42.1
    * - command 7
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 7
-     - -88.1
-     - +148.0
+     - +19.5
+     - +130.8
    * - command 7
      - station 7 to bank 7 (north edge)
-     - +757.0
-     - +42.5
+     - +732.3
+     - +56.3
    * - lookup 0
      - stations 1 to 7, u_hub, u_lkp_port to station 0
-     - +108.1
-     - +112.6
+     - +163.0
+     - +122.1
    * - lookup 0
      - station 0 to bank 0 (south edge)
-     - +846.0
-     - +38.1
+     - +812.5
+     - +60.2
    * - lookup 1
      - stations 0, 2, 3, 4, 5, 6, 7, u_hub, u_lkp_port to station 1
-     - +243.8
-     - +77.8
+     - +283.7
+     - +71.5
    * - lookup 1
      - station 1 to bank 1 (south edge)
-     - +821.1
-     - +52.3
+     - +801.5
+     - +59.9
    * - lookup 2
      - stations 0, 1, 3, 4, 5, 6, 7, u_hub, u_lkp_port to station 2
-     - +296.2
-     - +26.1
+     - +266.5
+     - +19.5
    * - lookup 2
      - station 2 to bank 2 (south edge)
-     - +817.1
-     - +57.8
+     - +764.7
+     - +57.5
    * - lookup 3
      - stations 0, 1, 2, 4, 5, 6, 7, u_hub, u_lkp_port to station 3
-     - +160.0
-     - +125.5
+     - +195.9
+     - +111.9
    * - lookup 3
      - station 3 to bank 3 (south edge)
-     - +809.5
-     - +57.9
+     - +807.0
+     - +58.2
    * - lookup 4
      - stations 0, 1, 2, 3, 5, 6, 7, u_hub, u_lkp_port to station 4
-     - +104.1
-     - +108.8
+     - +186.8
+     - +118.8
    * - lookup 4
      - station 4 to bank 4 (north edge)
-     - +830.2
-     - +37.0
+     - +809.4
+     - +61.3
    * - lookup 5
      - stations 0, 1, 2, 3, 4, 6, 7, u_hub, u_lkp_port to station 5
-     - +271.7
-     - +58.2
+     - +256.2
+     - +62.3
    * - lookup 5
      - station 5 to bank 5 (north edge)
-     - +785.7
-     - +69.5
+     - +781.5
+     - +63.6
    * - lookup 6
      - stations 0, 1, 2, 3, 4, 5, 7, u_hub, u_lkp_port to station 6
-     - +232.3
-     - +45.4
+     - +278.8
+     - +33.2
    * - lookup 6
      - station 6 to bank 6 (north edge)
-     - +778.8
-     - +61.9
+     - +745.6
+     - +42.3
    * - lookup 7
      - stations 0 to 6, u_hub, u_lkp_port to station 7
-     - +114.4
-     - +128.5
+     - +215.0
+     - +119.5
    * - lookup 7
      - station 7 to bank 7 (north edge)
-     - +814.5
-     - +43.6
+     - +822.5
+     - +53.7
    * - reset and settings 0
      - u_axi_regs to station 0
-     - +514.9
-     - +15.7
+     - +537.2
+     - +57.3
    * - reset and settings 0
      - station 0 to bank 0 (south edge)
-     - +844.6
-     - +51.4
+     - +804.9
+     - +74.1
    * - reset and settings 1
      - u_axi_regs to station 1
-     - +591.2
-     - +20.4
+     - +671.8
+     - +43.0
    * - reset and settings 1
      - station 1 to bank 1 (south edge)
-     - +797.9
-     - +71.8
+     - +798.0
+     - +74.9
    * - reset and settings 2
      - u_axi_regs to station 2
-     - +653.5
-     - +20.0
+     - +698.1
+     - +56.4
    * - reset and settings 2
      - station 2 to bank 2 (south edge)
-     - +744.4
-     - +68.6
+     - +780.8
+     - +73.3
    * - reset and settings 3
      - u_axi_regs to station 3
-     - +951.7
-     - +20.6
+     - +831.5
+     - +31.4
    * - reset and settings 3
      - station 3 to bank 3 (south edge)
-     - +790.1
-     - +62.7
+     - +777.4
+     - +73.7
    * - reset and settings 4
      - u_axi_regs to station 4
-     - +519.3
-     - +27.4
+     - +543.7
+     - +23.0
    * - reset and settings 4
      - station 4 to bank 4 (north edge)
-     - +793.4
-     - +51.6
+     - +790.2
+     - +78.4
    * - reset and settings 5
      - u_axi_regs to station 5
-     - +587.3
-     - +30.8
+     - +584.9
+     - +33.2
    * - reset and settings 5
      - station 5 to bank 5 (north edge)
-     - +834.8
-     - +65.5
+     - +799.9
+     - +60.5
    * - reset and settings 6
      - u_axi_regs to station 6
-     - +722.3
-     - +23.1
+     - +715.9
+     - +37.9
    * - reset and settings 6
      - station 6 to bank 6 (north edge)
-     - +809.2
-     - +75.7
+     - +822.5
+     - +66.3
    * - reset and settings 7
      - u_axi_regs to station 7
-     - +959.8
-     - +23.5
+     - +914.9
+     - +49.5
    * - reset and settings 7
      - station 7 to bank 7 (north edge)
-     - +844.0
-     - +61.0
+     - +831.4
+     - +70.7
    * - response 0
      - bank 0 (south edge) to station 0
-     - +756.5
-     - +26.5
+     - +737.6
+     - +30.5
    * - response 0
      - station 0 to stations 1 to 7, u_hub, u_lkp_port
-     - -26.3
-     - +47.1
+     - +28.5
+     - +35.3
    * - response 1
      - bank 1 (south edge) to station 1
-     - +755.6
-     - +18.9
+     - +705.4
+     - +28.9
    * - response 1
      - station 1 to stations 0, 2, 3, 4, 5, 6, 7, u_hub, u_lkp_port
-     - -23.9
-     - +9.5
+     - +23.0
+     - +8.7
    * - response 2
      - bank 2 (south edge) to station 2
-     - +722.0
-     - +16.2
+     - +704.0
+     - +32.3
    * - response 2
      - station 2 to stations 0, 1, 3, 4, 5, 6, 7, u_hub, u_lkp_port
-     - -41.1
-     - +40.7
+     - +15.4
+     - +33.1
    * - response 3
      - bank 3 (south edge) to station 3
-     - +804.0
-     - +14.4
+     - +741.4
+     - +28.7
    * - response 3
      - station 3 to stations 0, 1, 2, 4, 5, 6, 7, u_hub, u_lkp_port
-     - -42.5
-     - +59.8
+     - +26.8
+     - +24.6
    * - response 4
      - bank 4 (north edge) to station 4
-     - +748.9
-     - +32.0
+     - +742.9
+     - +32.5
    * - response 4
      - station 4 to stations 0, 1, 2, 3, 5, 6, 7, u_hub, u_lkp_port
-     - -23.1
-     - +49.8
+     - +45.2
+     - +50.5
    * - response 5
      - bank 5 (north edge) to station 5
-     - +735.4
-     - +9.8
+     - +697.4
+     - +26.1
    * - response 5
      - station 5 to stations 0, 1, 2, 3, 4, 6, 7, u_hub, u_lkp_port
-     - -18.1
-     - +37.5
+     - +60.9
+     - +11.8
    * - response 6
      - bank 6 (north edge) to station 6
-     - +789.3
-     - +13.8
+     - +760.7
+     - +29.1
    * - response 6
      - station 6 to stations 0, 1, 2, 3, 4, 5, 7, u_hub, u_lkp_port
-     - -53.5
-     - +38.5
+     - +21.6
+     - +35.3
    * - response 7
      - bank 7 (north edge) to station 7
-     - +803.8
-     - +20.3
+     - +772.0
+     - +31.3
    * - response 7
      - station 7 to stations 0 to 6, u_hub, u_lkp_port
-     - -55.7
-     - +45.1
+     - +16.4
+     - +50.0
    * - acknowledgment 0
      - bank 0 (south edge) to station 0
-     - +727.5
-     - +44.5
+     - +794.7
+     - +35.6
    * - acknowledgment 0
      - station 0 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - -18.6
-     - +77.3
+     - +36.4
+     - +92.5
    * - acknowledgment 1
      - bank 1 (south edge) to station 1
-     - +791.3
-     - +19.9
+     - +805.9
+     - +30.5
    * - acknowledgment 1
      - station 1 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +7.1
-     - +98.0
+     - +128.5
+     - +86.5
    * - acknowledgment 2
      - bank 2 (south edge) to station 2
-     - +689.0
-     - +32.1
+     - +683.0
+     - +34.8
    * - acknowledgment 2
      - station 2 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +104.2
-     - +98.9
+     - +117.1
+     - +81.9
    * - acknowledgment 3
      - bank 3 (south edge) to station 3
-     - +737.0
-     - +30.0
+     - +750.8
+     - +32.6
    * - acknowledgment 3
      - station 3 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +48.8
-     - +91.6
+     - +66.8
+     - +84.0
    * - acknowledgment 4
      - bank 4 (north edge) to station 4
-     - +625.2
-     - +67.4
+     - +689.2
+     - +32.6
    * - acknowledgment 4
      - station 4 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - -14.0
-     - +54.5
+     - +65.9
+     - +76.4
    * - acknowledgment 5
      - bank 5 (north edge) to station 5
-     - +789.1
-     - +12.7
+     - +811.6
+     - +32.2
    * - acknowledgment 5
      - station 5 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +54.1
-     - +130.7
+     - +145.6
+     - +96.5
    * - acknowledgment 6
      - bank 6 (north edge) to station 6
-     - +781.5
-     - +17.3
+     - +775.8
+     - +28.5
    * - acknowledgment 6
      - station 6 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +104.1
-     - +84.6
+     - +27.1
+     - +103.4
    * - acknowledgment 7
      - bank 7 (north edge) to station 7
-     - +739.7
-     - +38.7
+     - +766.9
+     - +33.6
    * - acknowledgment 7
      - station 7 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +79.9
-     - +104.1
+     - +40.4
+     - +91.6
    * - fab_cmd
      - West pins to u_fab_port
-     - +99.4
-     - +2.8
+     - +80.9
+     - +27.2
    * - fab_cmd
      - u_fab_port to u_axi_regs, u_inv_ctrl
-     - +275.5
-     - +11.7
+     - +294.4
+     - +20.4
    * - fab_rsp
      - stations 0 to 7, u_hub, u_inv_ctrl, u_lkp_port, u_walk_ctrl to u_fab_port
-     - +59.8
-     - +30.4
+     - +89.8
+     - +32.0
    * - fab_rsp
      - u_fab_port to West pins
-     - +16.2
-     - +22.8
+     - +57.2
+     - +30.1
    * - ring_ack
      - North pins to u_ring_port
-     - +223.4
-     - +22.3
+     - +138.2
+     - +47.9
    * - ring_ack
      - u_ring_port to none
-     - +559.2
-     - +36.0
+     - +499.3
+     - +39.7
    * - ring_inv
      - u_inv_ctrl to u_ring_port
-     - +7.9
-     - +12.3
+     - +52.8
+     - +17.8
    * - ring_inv
      - u_ring_port to North pins
-     - -17.7
-     - +44.3
+     - +52.8
+     - +27.7
    * - lkp_req
      - South pins to u_lkp_port
-     - +14.3
-     - -3.7
+     - +2.8
+     - -0.0
    * - lkp_req
      - u_lkp_port to none
-     - +11.2
-     - +33.4
+     - +16.5
+     - +35.9
    * - lkp_rsp
      - u_hub, u_inv_ctrl, u_walk_ctrl to u_lkp_port
-     - -51.1
-     - +15.4
+     - +15.7
+     - +33.5
    * - lkp_rsp
      - u_lkp_port to South pins
-     - +49.3
-     - +30.4
+     - +55.3
+     - +40.9
    * - walk_fill
      - South pins to u_walk_ctrl
-     - +109.0
-     - -2.5
+     - +194.0
+     - +19.4
    * - walk_fill
      - u_walk_ctrl to stations 0 to 7, u_axi_regs, u_hub
-     - -88.1
-     - +16.0
+     - +18.5
+     - +29.4
    * - walk_req
      - u_ctx_table to u_walk_ctrl
-     - -54.2
-     - +6.0
+     - +27.9
+     - +25.5
    * - walk_req
      - u_walk_ctrl to South pins
-     - -37.5
-     - +2.1
+     - +21.5
+     - +3.0
    * - axi_ar
      - East pins to u_axi_regs
-     - +915.2
-     - +13.8
+     - +854.4
+     - +31.0
    * - axi_ar
      - u_axi_regs to u_ctx_table, u_ring_port
-     - -26.1
-     - +28.1
+     - +16.5
+     - +3.9
    * - axi_aw
      - East pins to u_axi_regs
-     - +887.7
-     - +10.4
+     - +849.1
+     - +29.1
    * - axi_aw
      - u_axi_regs to u_ctx_table, u_ring_port
-     - -26.1
-     - +28.1
+     - +16.5
+     - +3.9
    * - axi_b
      - u_clk_rst to u_axi_regs
-     - +607.4
-     - +23.4
+     - +592.7
+     - +33.9
    * - axi_b
      - u_axi_regs to East pins
-     - +879.5
-     - +18.6
+     - +882.7
+     - +33.9
    * - axi_r
      - u_clk_rst to u_axi_regs
-     - +501.5
-     - +16.6
+     - +471.8
+     - +34.3
    * - axi_r
      - u_axi_regs to East pins
-     - +863.9
-     - +24.8
+     - +873.6
+     - +37.5
    * - axi_w
      - East pins to u_axi_regs
-     - +919.3
-     - +14.5
+     - +871.4
+     - +25.3
    * - axi_w
      - u_axi_regs to u_ctx_table, u_ring_port
-     - +284.7
-     - +2.8
+     - +264.2
+     - +2.7
 
 Left out as clocks, resets and scan: ``clk``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``.

@@ -79,9 +79,11 @@ foreach iterm [$clock_net getITerms] {
     set ::clock_tree_built 1
   }
 }
-read_constraints $::env(SDC_FILE)
-
 # parasitics
+# The parasitics come before the constraints: the port budgets count from
+# the register whose clock arrival is nearest the mean, which the
+# constraints find when they are read, and on unannotated wires they took
+# a register 21 ps before sign-off's at SS (R58).
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -93,6 +95,7 @@ if {$routed} {
   estimate_parasitics -global_routing
   set parasitics "estimated from global routes"
 }
+read_constraints $::env(SDC_FILE)
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 puts $facts [join [list source $database $routing $parasitics $clocks] \t]
 puts "bus-plan: setup at the slow corner, hold at the fast corner, $parasitics, $clocks ([elapsed])"
