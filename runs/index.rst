@@ -571,6 +571,16 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R58
+     - ``tsu_top``
+     - 421ac2c, 6adf66c; R55's bank
+     - routed (no router marker), ECO, GDS, whole sign-off run with ``--record``
+     - met (sign-off, SS); +0.5 ps (global route)
+     - 0
+     - -2.9 ps (FF, sign-off, ``shift``; ``func`` met)
+     - 0
+     - passed
+     - 108,533 um2 of cells, 73%; 2,784 delay cells
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -597,7 +607,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R50_signoff_again.rst``, ``R51_top_routed_eco.rst``,
 ``R52_ci_dry_run.rst``, ``R53_top_stage_trials.rst``,
 ``R54_top_routed_eco_trials.rst``, ``R55_top_layout_threshold_eco.rst``,
-``R56_top_layout_single_vias.rst`` and ``R57_ci_dry_run.rst``. R02 was the first placement of
+``R56_top_layout_single_vias.rst``, ``R57_ci_dry_run.rst`` and
+``R58_top_layout_paired_stacks.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -608,9 +619,9 @@ from R07 and R09.
 
 ``images/tsu_bank_route.png`` is drawn by ``make images-routed``
 (``flow/scripts/routed_image.py``) from the GDS of R20, and
-``images/tsu_top_route.png`` the same way from the top's GDS of R55, M1
+``images/tsu_top_route.png`` the same way from the top's GDS of R58, M1
 to M7 only; ``images/tsu_top_place.png`` is the top's placement of R48,
 and ``images/tsu_top_congestion.png`` the congestion map of R48's global
 route, drawn by ``make track-budget`` (``scripts/congestion_map.py``). ``signoff.csv`` holds the figures
 written by ``signoff run --record``, each level's from its last recording
-run (the top's from R48, the bank's from R55, on R26's layout as the flow rebuilds it from a clean clone).
+run (the top's from R58, the bank's from R55, on R26's layout as the flow rebuilds it from a clean clone).
