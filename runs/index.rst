@@ -581,6 +581,16 @@ clocks ("none" below means the stage was not run).
      - 0
      - passed
      - 108,533 um2 of cells, 73%; 2,784 delay cells
+   * - R59
+     - both
+     - e63bdea
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -607,8 +617,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R50_signoff_again.rst``, ``R51_top_routed_eco.rst``,
 ``R52_ci_dry_run.rst``, ``R53_top_stage_trials.rst``,
 ``R54_top_routed_eco_trials.rst``, ``R55_top_layout_threshold_eco.rst``,
-``R56_top_layout_single_vias.rst``, ``R57_ci_dry_run.rst`` and
-``R58_top_layout_paired_stacks.rst``. R02 was the first placement of
+``R56_top_layout_single_vias.rst``, ``R57_ci_dry_run.rst``,
+``R58_top_layout_paired_stacks.rst`` and ``R59_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
