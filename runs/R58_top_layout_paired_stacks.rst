@@ -254,3 +254,16 @@ Project checks on this database
 The routed picture (``runs/images/tsu_top_route.png``) was drawn from the
 first finished GDS of R58, whose metal the second ECO did not change
 (threshold swaps only).
+
+A global route with the constraints read again (scratch, not kept)
+-----------------------------------------------------------------
+
+The global-route stage reads its constraints before any parasitics too.
+A trial of that stage on R58's clock tree, with the constraints read
+again right after the first routed estimate (eight threads, 22 min, in a
+folder of its own), ended with setup -28.8 ps at SS on 23 endpoints
+(TNS -233.3 ps), the worst from station 3's ``rsp_status[0]`` through
+the hub to a clock gate's enable, against +0.5 ps in R58's own global
+route; hold +26.5 ps (SS) and +15.0 ps (FF) with 2,627 delay cells. The
+worst path is not a port path, so the change moves repair elsewhere as
+well; it was not kept, and the stage still reads its constraints first.
