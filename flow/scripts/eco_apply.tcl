@@ -42,6 +42,22 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/9_route.spef
 }
 read_constraints $::env(SDC_FILE)
+# Scan paths are timed for hold as in shift, as at global routing: the
+# scan inputs from the minimum input delay of 0 against the mean clock
+# arrival of each chain's clock, in place of the functional constraints'
+# false path, and every scan input pin with scan_en free. The ECO timed
+# the functional paths alone, and R58's sign-off read -2.9 ps at FF in
+# shift from scan_in[112] to a context table scan input (flat timing
+# -3.8 ps at SS and -7.7 ps at FF).
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set control_chain 127
+set chain_inputs {}
+for {set chain 0} {$chain < 128} {incr chain} {
+  if {$chain != $control_chain} { lappend chain_inputs "scan_in\[$chain\]" }
+}
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $chain_inputs]
+set_input_delay {*}[at_mean_arrival ctl_clk] -min 0 [get_ports "scan_in\[$control_chain\]"]
 eco_report "timed afresh after $swapped setup swaps" $corners
 
 # Hold misses at the fast corner: one cell of each failing path, the
@@ -53,10 +69,18 @@ eco_report "timed afresh after $swapped setup swaps" $corners
 # QN to the next register's scan input, -1.9 ps at FF; in R56 from the
 # walk controller's response registers to the lookup port's entries,
 # -9.7 ps.
+# Both corners are searched (flat timing read a scan input's hold miss at
+# SS too, R58), and paths from the input ports keep eco_port_hold: flat
+# timing counts the port budgets from the mean clock arrival of the
+# whole design, banks' registers included, which was 4.6 ps earlier at FF
+# than the top's alone (R58), and four port inputs that the top met by
+# under 5 ps missed hold in flat timing.
+set eco_port_hold 6.0
 set held_swaps [open $build_dir/eco_hold_swaps.tsv w]
 set hold_swapped 0
 for {set pass 1} {$pass <= 6} {incr pass} {
-  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  set ends [concat [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] \
+    [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_port_hold]]
   if {![llength $ends]} break
   # A path's pins run from its endpoint back through the launching
   # register into the clock tree, so the search ends at the register.
@@ -100,7 +124,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     puts $held_swaps [join [list $name $master $twin] \t]
     incr hold_swapped
   }
-  puts [format "eco: hold pass %d, %d endpoints below 0 ps at FF, %d cells made slower" $pass $count [dict size $slower]]
+  puts [format "eco: hold pass %d, %d endpoints below 0 ps (or %.0f ps from an input port), %d cells made slower" $pass $count $eco_port_hold [dict size $slower]]
   if {![dict size $slower]} break
   # A swap takes the extracted parasitics off the nets of the cell's pins
   # (R56's figures after its hold passes, -1,857.5 ps of setup with the

@@ -148,7 +148,8 @@ proc build_tree {root_net prefix} {
     [$root_net getName] $thirds $seconds $index [llength $drivers] [expr {[llength $drivers] - $leaves}] $leaves [llength $registers]]
 }
 
-# Join every load of the taps to the tap nearest to it along the spine.
+# Join every load of the taps to its tap (trunk_tap_index), now that the
+# clock gates sit beside their registers.
 # The copies of a clock gate start on their original's tap, wherever they
 # were placed.
 proc tree_nearest_taps {} {
@@ -162,15 +163,10 @@ proc tree_nearest_taps {} {
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach iterm $loads {
-    set x [expr {[lindex [tree_pin_point $iterm] 0] / double($dbu)}]
-    set nearest 0
-    foreach column {1 2 3} {
-      if {abs($x - [lindex $::tap_positions $column]) < abs($x - [lindex $::tap_positions $nearest])} {
-        set nearest $column
-      }
-    }
+    lassign [tree_pin_point $iterm] x y
+    set column [trunk_tap_index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     $iterm disconnect
-    $iterm connect [lindex $::tap_nets $nearest]
+    $iterm connect [lindex $::tap_nets $column]
   }
 }
 
@@ -180,7 +176,7 @@ proc build_top_tree {} {
   set block [ord::get_db_block]
   tree_place_gates
   tree_nearest_taps
-  foreach net $::tap_nets column {0 1 2 3} {
+  foreach net $::tap_nets column {0 1 2 3 4} {
     build_tree $net clk_tree_$column
   }
   build_tree [[$block findBTerm ctl_clk] getNet] ctl_clk_tree

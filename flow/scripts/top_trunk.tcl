@@ -85,28 +85,59 @@ proc build_trunk {} {
     lappend tap_nets [trunk_buffer clk_tap_$column BUFx12f_ASAP7_75t_L [lindex $taps $column] $spine_y $branch]
   }
 
-  # Join each sink to the tap nearest to it along the spine.
-  set counts {0 0 0 0}
+  # the channel tap
+  # The clk pin, the riser and the hub are in the channel between banks 5
+  # and 6, and so are the lookup port's registers, beside their South pins
+  # and up to 150 um below the spine. Clocked from tap 2 or tap 1, 53 um
+  # along the spine and then down the channel, they were the latest
+  # registers of every layout: in R58 the branch from tap 2's balance
+  # buffer reached them after 108 ps of wire and slew at SS, and sign-off
+  # read them 75.2 ps after the port registers' mean against 58.8 ps.
+  # Repeaters on that branch made it later, not earlier (R60's trial:
+  # three BUFx12f, the lookup port's groups 70 ps after the registers'
+  # mean on the routed estimate against R58's 43 ps). A fifth tap on the
+  # hub's net, half way down the channel, clocks the channel's sinks
+  # below the spine; hang_banks delays them to the banks' insertion like
+  # the other taps, and the hub stays their last common point with tap 1.
+  lappend tap_nets [trunk_buffer clk_tap_4 BUFx12f_ASAP7_75t_L $pin_x [expr {$spine_y / 2.0}] $hub]
+  set ::tap_nets $tap_nets
+  set ::tap_positions $taps
+  set ::channel_x $pin_x
+  set ::spine_y $spine_y
+
+  # Join each sink to its tap.
+  set counts {0 0 0 0 0}
   foreach iterm $sinks {
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set nearest 0
-    foreach column {1 2 3} {
-      if {abs($x - [lindex $taps $column]) < abs($x - [lindex $taps $nearest])} {
-        set nearest $column
-      }
-    }
-    $iterm connect [lindex $tap_nets $nearest]
-    lset counts $nearest [expr {[lindex $counts $nearest] + 1}]
+    set column [trunk_tap_index [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    $iterm connect [lindex $tap_nets $column]
+    lset counts $column [expr {[lindex $counts $column] + 1}]
   }
   foreach column {0 1 2 3} {
     puts [format "trunk: tap %d at (%.1f, %.1f) um drives %d sinks" $column [lindex $taps $column] $spine_y [lindex $counts $column]]
   }
-  set ::tap_nets $tap_nets
-  set ::tap_positions $taps
+  puts [format "trunk: channel tap 4 at (%.1f, %.1f) um drives %d sinks" $pin_x [expr {$spine_y / 2.0}] [lindex $counts 4]]
   strengthen_clock_gates
   clone_clock_gates 24 [expr {40 * $dbu}]
   return [lmap net $tap_nets {$net getName}]
+}
+
+# The tap of a sink at a point in um: the channel tap for the channel of
+# the clk pin more than trunk_channel_depth below the spine, else the
+# bank pair's tap nearest along the spine.
+set trunk_channel_half 8.0
+set trunk_channel_depth 40.0
+proc trunk_tap_index {x y} {
+  if {abs($x - $::channel_x) <= $::trunk_channel_half && $y < $::spine_y - $::trunk_channel_depth} {
+    return 4
+  }
+  set nearest 0
+  foreach column {1 2 3} {
+    if {abs($x - [lindex $::tap_positions $column]) < abs($x - [lindex $::tap_positions $nearest])} {
+      set nearest $column
+    }
+  }
+  return $nearest
 }
 
 # Split the registers of each clock gate into groups of at most $size by
@@ -260,7 +291,7 @@ proc hang_banks {} {
   # delay one side of it by whole buffers. A second round mends the count
   # once the first buffers are in.
   estimate_parasitics -placement
-  foreach net $::tap_nets column {0 1 2 3} {
+  foreach net $::tap_nets column {0 1 2 3 4} {
     set load_pins {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && ![string match clk_bank_* [[$iterm getInst] getName]]} {
@@ -278,14 +309,21 @@ proc hang_banks {} {
       lassign $entry column arrivals
       dict lappend registers $column {*}$arrivals
     }
-    foreach net $::tap_nets column {0 1 2 3} {
+    # the banks' internal arrival at each bank pair's tap, and their mean,
+    # which the channel tap's registers are delayed to
+    set internal {}
+    foreach column {0 1 2 3} {
       set pins {}
       foreach iterm $bank_pins($column) {
         set pin [sta::find_pin "[[$iterm getInst] getName]/clk"]
         lappend pins [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]}]
       }
+      lappend internal [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
+    }
+    lappend internal [expr {[tcl::mathop::+ {*}$internal] / 4.0}]
+    foreach net $::tap_nets column {0 1 2 3 4} {
       set arrivals [dict get $registers $column]
-      set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+      set pin_mean [expr {[lindex $internal $column] - $insertion}]
       set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       set missing [expr {$pin_mean + $insertion - $register_mean}]
       # The second round mends the first only from three quarters of a
@@ -299,8 +337,13 @@ proc hang_banks {} {
       } else {
         set count [expr {int(floor(abs($missing) / $step + 0.25))}]
       }
-      puts [format "trunk: round %d, tap %d, bank pins at %.1f ps, bank insertion %.1f ps, registers at %.1f ps, %.1f ps apart, %d delay buffers on the %s side" \
-        $round $column $pin_mean $insertion $register_mean $missing $count [expr {$missing > 0 ? "register" : "bank"}]]
+      # The channel tap has no bank side: registers late against the
+      # banks are left as they are.
+      if {$column == 4 && $missing < 0} {
+        set count 0
+      }
+      puts [format "trunk: round %d, tap %d, bank pins at %.1f ps%s, bank insertion %.1f ps, registers at %.1f ps, %.1f ps apart, %d delay buffers on the %s side" \
+        $round $column $pin_mean [expr {$column == 4 ? " (the four pairs' mean)" : ""}] $insertion $register_mean $missing $count [expr {$missing > 0 ? "register" : "bank"}]]
 
       # Each new buffer goes between the tap's net and its side's loads.
       for {set index 0} {$index < $count} {incr index} {
