@@ -79,24 +79,33 @@ set eco_port_hold 6.0
 set held_swaps [open $build_dir/eco_hold_swaps.tsv w]
 set hold_swapped 0
 for {set pass 1} {$pass <= 6} {incr pass} {
-  set ends [concat [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] \
-    [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_port_hold]]
-  if {![llength $ends]} break
   # A path's pins run from its endpoint back through the launching
   # register into the clock tree, so the search ends at the register.
-  # Each path's output pins are taken first, and the cells swapped last:
-  # a slack query or a swap frees the paths found (an assertion in the
-  # timer, R55).
+  # Each search's output pins are taken before the next search, and the
+  # cells swapped last: a search, a slack query or a swap frees the paths
+  # found (an assertion in the timer, R55; R60's first ECO, which joined
+  # the paths of both searches and then read them).
   set candidates {}
-  foreach end $ends {
-    set outputs {}
-    foreach pin [[$end path] pins] {
-      if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
-      lappend outputs $pin
-      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential]} break
+  set count 0
+  foreach search {all ports} {
+    if {$search eq "all"} {
+      set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+    } else {
+      set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_port_hold]
     }
-    lappend candidates $outputs
+    incr count [llength $ends]
+    foreach end $ends {
+      set outputs {}
+      foreach pin [[$end path] pins] {
+        if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
+        lappend outputs $pin
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential]} break
+      }
+      lappend candidates $outputs
+    }
+    set ends {}
   }
+  if {!$count} break
   set slower {}
   foreach outputs $candidates {
     foreach pin $outputs {
@@ -113,8 +122,6 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       }
     }
   }
-  set count [llength $ends]
-  set ends {}
   dict for {name change} $slower {
     lassign $change master twin
     if {[eco_footprint [$db findMaster $master]] ne [eco_footprint [$db findMaster $twin]]} {
