@@ -141,8 +141,62 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     read_spef -corner $corner $build_dir/9_route.spef
   }
 }
+
+# Hold misses from the control clock to the core clock that no cell of the
+# path can mend: the control clock's delay chain, which match_control_clock
+# sized on the placement estimate, takes slower twins one buffer at a
+# time, until hold to the core clock keeps 2 ps, while setup to the core
+# clock keeps 10 ps and hold from the core clock stays met. The core clock's tree grows from that
+# estimate to the extracted wires by 33 ps at SS and the control clock's
+# compact tree does not (R60), and R60's last hold miss, -4.8 ps at FF
+# from the reset block's control leaf to the AXI block's core_state, ran
+# through three cells of the slowest threshold already.
+proc eco_cross_slack {from to delay} {
+  set ends [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "eco: no path from $from to $to"
+  }
+  set slack [get_property [lindex $ends 0] slack]
+  set ends {}
+  return $slack
+}
+set control_chain {}
+foreach inst [$block getInsts] {
+  if {[string match ctl_clk_delay_* [$inst getName]]} {
+    lappend control_chain $inst
+  }
+}
+set control_swapped 0
+foreach inst $control_chain {
+  if {[eco_cross_slack ctl_clk clk min] >= 2.0} break
+  set master [[$inst getMaster] getName]
+  set twin [eco_slower_twin $master]
+  if {$twin eq ""} continue
+  if {[eco_footprint [$db findMaster $master]] ne [eco_footprint [$db findMaster $twin]]} {
+    error "eco: $master and $twin differ in pins or size"
+  }
+  replace_cell [sta::find_instance [$inst getName]] $twin
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/9_route.spef
+  }
+  set setup [eco_cross_slack ctl_clk clk max]
+  set back [eco_cross_slack clk ctl_clk min]
+  if {$setup < 10.0 || $back < 0.0} {
+    replace_cell [sta::find_instance [$inst getName]] $master
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/9_route.spef
+    }
+    puts [format "eco: control clock chain, %s turned back (setup to clk %.1f ps, hold from clk %.1f ps)" [$inst getName] $setup $back]
+    break
+  }
+  puts $held_swaps [join [list [$inst getName] $master $twin] \t]
+  incr control_swapped
+  puts [format "eco: control clock chain, %s is %s: hold to clk %.1f ps, setup to clk %.1f ps, hold from clk %.1f ps" \
+    [$inst getName] $twin [eco_cross_slack ctl_clk clk min] $setup $back]
+}
+incr hold_swapped $control_swapped
 close $held_swaps
-eco_report "after $hold_swapped hold swaps" $corners
+eco_report "after $hold_swapped hold swaps ($control_swapped of them in the control clock's chain)" $corners
 
 # Setup misses left through hold delay cells, which the choosing session
 # holds (its repair would turn a delay cell into a buffer): on each
