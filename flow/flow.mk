@@ -163,11 +163,14 @@ $(BANK)/final.gds: $(BANK)/final.def
 	$(call stream,tsu_bank,$(BANK),$(KIT_LEFS) $(KIT_LEF)/fakeram7_128x64.lef,$(KIT_GDS))
 
 # Views come from the latest bank database, one corner a session, so that
-# the fast view keeps its own clock-to-output.
+# the fast view keeps its own clock-to-output. The final LEF's pins are
+# checked against the abstract from global placement, which must exist
+# first: nothing else builds it since the top's floorplan reads the final
+# LEF, and a clean clone's make -j2 signoff stopped here without it (R61).
 BANK_LAYOUT ?= $(BANK)/final.odb
 $(BANK)/views.sum: $(BANK_LAYOUT) flow/scripts/bank_views.tcl sdc/tsu_bank_func.sdc scripts/abstract_cutouts.py $(SETUP) FORCE
 	$(checksum)
-$(BANK)/tsu_bank.lef $(BANK)/tsu_bank_slow.lib $(BANK)/tsu_bank_typical.lib $(BANK)/tsu_bank_fast.lib &: $(BANK)/views.sum
+$(BANK)/tsu_bank.lef $(BANK)/tsu_bank_slow.lib $(BANK)/tsu_bank_typical.lib $(BANK)/tsu_bank_fast.lib &: $(BANK)/views.sum | $(BANK)/tsu_bank_abstract.lef
 	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=slow $(BANK_STAGE) -log $(BANK)/views_slow.log flow/scripts/bank_views.tcl
 	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=typical $(BANK_STAGE) -log $(BANK)/views_typical.log flow/scripts/bank_views.tcl
 	$(BANK_ENV) DATABASE=$(BANK_LAYOUT) CORNERS=fast $(BANK_STAGE) -log $(BANK)/views_fast.log flow/scripts/bank_views.tcl
