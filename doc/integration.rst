@@ -11,11 +11,10 @@ M9 for its power grid.
 
 The port behaviour is in the Interface chapter and the reasons behind
 each rule are in the Specification. The top's clock, power and IR drop
-figures come from its layout and sign-off run R48, its pin positions, chains
-and latency runs from R44, whose floorplan and pins R48 keeps, and the
-bank's from R26 (layout) and R50 (sign-off on the same layout). R48's
-sign-off run is still open on setup, hold, routing, DRC and LVS, so the
-top's figures can change with a later layout.
+figures come from its layout and sign-off run R60, which ends in SIGNOFF
+PASS, its pin positions from R44, whose floorplan and pins every later
+layout keeps, its chains from R44, and the bank's from R26's layout as
+R55 rebuilt it from a clean clone and signed it off.
 
 Pins
 ----
@@ -143,17 +142,17 @@ port budgets are timed against that mean arrival.
      - TT
      - FF
    * - ``clk``
-     - 477.5 ps
-     - 366.3 ps
-     - 303.8 ps
+     - 486.3 ps
+     - 370.3 ps
+     - 305.0 ps
    * - ``ctl_clk``
-     - 456.8 ps
-     - 335.5 ps
-     - 263.7 ps
+     - 477.5 ps
+     - 346.3 ps
+     - 269.5 ps
 
-The values come from R48's sign-off run, with propagated clocks and the
+The values come from R60's sign-off run, with propagated clocks and the
 parasitics of the final layout. The ``clk`` port registers lie within
-41.6 ps of their mean at SS, inside the limit of 58.8 ps (R48).
+26.7 ps of their mean at SS, inside the limit of 58.8 ps (R60).
 
 Resets
 ------
@@ -232,7 +231,7 @@ Supply
 
 The block has one supply, ``VDD`` with ``VSS``. Timing is signed off at
 0.63 V (SS, 100 C), and power and IR drop are analysed at 0.7 V (TT, 25 C).
-The workload of the testbench draws 203.5 mW in R48.
+The workload of the testbench draws 204 mW in R60.
 
 You feed the block through bumps on M9 on a 40 um grid, 12 columns by 7
 rows, with a 16 um pad each. The grid is centred on the block, and ``VDD``
@@ -275,8 +274,8 @@ drops of the two levels add, the limit is split between them:
      - 0.22% (1.54 mV), R40
    * - ``tsu_top``, up to the bank pins
      - 2.5%
-     - 1.56% (10.9 mV), R48
-     - 1.91% (13.4 mV), R48
+     - 2.10% (14.7 mV), R60
+     - 1.55% (10.9 mV), R60
 
 Both levels count each SRAM at 1.5 mW or more. The drop in the chip's own
 grid and package, up to the bumps, is not part of these shares.
@@ -411,6 +410,10 @@ gave:
      - 144
      - 144
      - 146
+
+On the delivered netlists, R60's top with R55's bank in its eight
+banks (``make latency-top-netlist``), the figures are 12, 12, 1.394 and
+144 cycles, each within its bound.
 
 The two latencies are measured with nothing else in the design and are
 the same in every build. The interval and the sweep come from random

@@ -176,3 +176,33 @@ threads)::
   over); clock pin slew 58.2 ps at TT against 60 ps.
 * IR drop VDD 2.10%, VSS 1.55%; power 204 mW (203.98); DRC, LVS, the
   router's check (0 violations), electrical and the rest pass.
+
+Project checks on this database
+-------------------------------
+
+* Flat timing (``make flat-timing``, four sessions on four threads, every
+  bank with its own SPEF): passes in ``func`` and ``shift`` at SS and FF.
+  ``func`` SS: setup +3.9 ps (within bank 0), hold +24.6 ps; ``func`` FF:
+  hold +2.2 ps (the control leaf to ``core_state[0]``), within a bank
+  +5.5 ps, out of a bank +12.4 ps, into a bank +51.0 ps; ``shift``: hold
+  +15.7 ps at SS and +2.2 ps at FF. The flat design's mean clock arrival
+  is 483.3 ps at SS against 486.2 ps at the top's registers alone, and
+  305.3 against 304.7 ps at FF (R58: 4.6 ps apart at FF).
+* Budgets (``make budgets``): every bank instance keeps its budgets; the
+  least margin is 4.0 ps (bank 2, ``rsp_data[35]``, earliest output).
+* Bus plan (``make bus-plan-check``): the routed database follows the plan
+  on all 53 buses and no segment is negative (R58: one difference, the
+  ring acknowledgment channel's hold cells); the altered plan and facts
+  fail on every one of their 10 differences, as they must.
+* Latency on the top's final netlist with the bank's final netlist in its
+  eight banks (``make latency-top-netlist``, built in 315 s): invalidation
+  12 cycles (bound 14), lookup 12 (bound 13), invalidation interval 1.394
+  cycles, sweep 144 cycles; every figure within its bound.
+* The project's clock report on the global route (``make clock-report``,
+  ``build/clock_report_r60_grt``) is the one above; at FF the control
+  clock's registers are 17.5 ps before the core clock's and the worst
+  hold from the control clock to the core clock 27.2 ps on that estimate,
+  the path that the extracted wires then read at -4.8 ps.
+
+The routed picture (``runs/images/tsu_top_route.png``) is drawn from this
+GDS.

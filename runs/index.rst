@@ -591,6 +591,16 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R60
+     - ``tsu_top``
+     - 421ac2c, 59b03a5 (tree), 01b7b23 (ECO); R55's bank
+     - routed (no router marker), ECO, GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +15.0 ps (sign-off, SS); +4.0 ps (global route)
+     - 0
+     - +2.2 ps (FF, sign-off)
+     - 0
+     - passed
+     - 108,429 um2 of cells, 73%; 1,999 delay cells
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -618,7 +628,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R52_ci_dry_run.rst``, ``R53_top_stage_trials.rst``,
 ``R54_top_routed_eco_trials.rst``, ``R55_top_layout_threshold_eco.rst``,
 ``R56_top_layout_single_vias.rst``, ``R57_ci_dry_run.rst``,
-``R58_top_layout_paired_stacks.rst`` and ``R59_ci_dry_run.rst``. R02 was the first placement of
+``R58_top_layout_paired_stacks.rst``, ``R59_ci_dry_run.rst`` and
+``R60_top_channel_tap.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -629,9 +640,9 @@ from R07 and R09.
 
 ``images/tsu_bank_route.png`` is drawn by ``make images-routed``
 (``flow/scripts/routed_image.py``) from the GDS of R20, and
-``images/tsu_top_route.png`` the same way from the top's GDS of R58, M1
+``images/tsu_top_route.png`` the same way from the top's GDS of R60, M1
 to M7 only; ``images/tsu_top_place.png`` is the top's placement of R48,
 and ``images/tsu_top_congestion.png`` the congestion map of R48's global
 route, drawn by ``make track-budget`` (``scripts/congestion_map.py``). ``signoff.csv`` holds the figures
 written by ``signoff run --record``, each level's from its last recording
-run (the top's from R58, the bank's from R55, on R26's layout as the flow rebuilds it from a clean clone).
+run (the top's from R60, the bank's from R55, on R26's layout as the flow rebuilds it from a clean clone).

@@ -16,7 +16,7 @@ once and placed eight times, and the top `tsu_top`. Synthesis uses
 OpenROAD-flow-scripts; every later stage is the project's own Tcl in
 OpenROAD.
 
-![Routed top, M1 to M7 (R58)](runs/images/tsu_top_route.png)
+![Routed top, M1 to M7 (R60)](runs/images/tsu_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the interface (`doc/interface.rst`), the design review table
@@ -28,8 +28,8 @@ plan (`doc/bus_plan.rst`) and the top's track budget
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-`runs/index.rst`. The top's layout figures come from R58, made by the flow
-of 6adf66c on the RTL of 421ac2c (R48's, from c917edb, where named); the
+`runs/index.rst`. The top's layout figures come from R60, made by the flow
+of 01b7b23 on the RTL of 421ac2c (R48's, from c917edb, where named); the
 bank's layout is R26's as the flow of 7c1b14c rebuilds it from a clean
 clone, with the same netlist and its clock pin moved inside the outline,
 signed off again in R55. RTL freeze is declared at commit a4a6ed6 (below).
@@ -37,12 +37,12 @@ signed off again in R55. RTL freeze is declared at commit a4a6ed6 (below).
 | item | target | measured | run |
 |---|---|---|---|
 | core clock, bank | 850 MHz (1.176 ns) at SS | +3.9 ps setup, +5.2 ps hold, routed and signed off (SIGNOFF PASS) | R26, R55 |
-| core clock, top | 850 MHz at SS | setup met in sign-off at SS in both modes; hold met in `func`, -2.9 ps at FF in `shift` on 1 endpoint; +0.5 ps at global routing, routed -60.0 ps, +0.7 ps after the ECO (R56: hold -9.7 ps at FF; R48: -88.1 ps setup) | R58 |
-| port register skew, top | 5% of the period (58.8 ps) | 75.2 ps at SS, failed: the lookup port's registers on tap 2's branch to the channel between banks 5 and 6 (R48: 41.6 ps, passed) | R58 |
-| clock pin slew, top | 60 ps at TT | passed (R48: 51.3 ps; R44: 132.4 ps) | R58, R48 |
-| top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | 69.4 ps; -13.3 ps (R48: 54.1 ps; -0.7 ps) | R58 |
-| by-page invalidation latency | 14 cycles | 12 cycles on the RTL, the bank's final netlist and the top's with the eight banks' (the top's of R58 too) | R50, R58 |
-| lookup hit latency | 13 cycles | 12 cycles, on the same three | R50, R58 |
+| core clock, top | 850 MHz at SS | +15.0 ps setup at SS, +2.2 ps hold at FF, routed and signed off (SIGNOFF PASS); +4.0 ps at global routing, -67.8 ps on the extracted wires before the ECO (R58: hold -2.9 ps at FF in `shift`) | R60 |
+| port register skew, top | 5% of the period (58.8 ps) | 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed (R58: 75.2 ps, failed) | R60 |
+| clock pin slew, top | 60 ps at TT | 58.2 ps, passed (R48: 51.3 ps; R44: 132.4 ps) | R60 |
+| top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | 48.5 ps; -9.0 ps (R58: 69.4 ps; -13.3 ps) | R60 |
+| by-page invalidation latency | 14 cycles | 12 cycles on the RTL, the bank's final netlist and the top's with the eight banks' (the top's of R60 too) | R50, R60 |
+| lookup hit latency | 13 cycles | 12 cycles, on the same three | R50, R60 |
 | by-page invalidation interval | 2 cycles | 1.392 cycles (1.394 on the final netlists) | R49, R50 |
 | sweep | 300 cycles | 140 cycles (144 in the sweep stream) | R49, R50 |
 | bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,056 cells at synthesis, 3,413.7 um2 of cells routed | R26 |
@@ -53,7 +53,7 @@ signed off again in R55. RTL freeze is declared at commit a4a6ed6 (below).
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R49 |
 | SLVT | at most 28% of cells | bank 0.7%, top 2.3%, both on the final database | R26, R48 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
-| top power and IR drop | 2.5% of the rail, fed at the bump sites | 204.61 mW; VDD 2.10%, VSS 1.55%, passed, with two eight-row supply stacks at each bank crossing (R55: 2.28% and 2.587% with one) | R58 |
+| top power and IR drop | 2.5% of the rail, fed at the bump sites | 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed, with two eight-row supply stacks at each bank crossing (R55: 2.28% and 2.587% with one) | R60 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18, top 28 and 20 | R49 |
 | protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
 
@@ -87,37 +87,44 @@ its whole sign-off run ends in SIGNOFF PASS with all 28 checks passed
 shift clean on the final netlist (12 of 12), and its routed utilization is
 51.6% by the project's own count.
 
-Open: the top, each miss listed in `signoff/pending` with its figure.
-R58 laid the top out again with paired supply stacks over the banks
-(each 1.6 um M8 strap drawn as two of 0.7 um, so that every crossing
-with a bank's supply pin takes two eight-row stacks, one outside the
-banks), cells kept off the supply crossing beside station 5 where every
-earlier layout left its last router markers, scan inputs timed for hold
-as in shift at global routing, hold repaired to 25 ps (15 ps at scan
-inputs) with the delay cells on the failing leg where the endpoint has
-no setup room, and a routed ECO that times the result afresh, repairs
-hold there with the extraction read again after each pass, and makes
-the last delay cell of a failing setup path faster. Detailed routing
-converged to no marker in 23 minutes (R56: 13 markers after 58). In
-sign-off DRC, LVS, the router's check and IR drop pass for the first
-time (VDD 2.10%, VSS 1.55% against 2.5%; R55: 2.28% and 2.587%). Its
-first sign-off run read setup -18.0 ps at SS on 23 port inputs that the
-ECO had read at +2.9 ps: the ECO read its constraints before the
-extraction, which moves the register that the port budgets count from by
-21 ps; with the extraction read first the flow reproduces sign-off's
-figure exactly, and the ECO, run again that way, took the routed setup
-from -43.0 to +0.7 ps (R58). Its whole sign-off run with `--record` ends SIGNOFF OPEN with 27 checks
-passed and two open: slack, where hold misses by 2.9 ps at FF in `shift`
-on one scan input (`scan_in[112]`), the ECO timing `func` alone; and
-clocks, where the port register skew is 75.2 ps against 58.8 ps, the
-lookup port's registers clocked through tap 2's 150 um branch down the
-channel between banks 5 and 6 (R58). Flat timing across both levels
-passes setup in both modes at both corners and fails hold at port inputs
-by up to 4.2 ps in `func` and 7.7 ps in `shift` at FF, where the flat
-design's mean clock arrival is 4.6 ps earlier than the top's alone; the
-bank's budgets hold at all eight placed instances; the bus plan's check
-finds one difference, 125 hold cells on the ring acknowledgment channel
-against the plan's 102, and no negative segment (R58).
+The top is signed off: R60's whole sign-off run with `--record` ends in
+SIGNOFF PASS with 29 checks passed (setup +15.0 ps at SS, hold +2.2 ps
+at FF in both modes, port register skew 26.7 ps against 58.8 ps, clock
+pin slew 58.2 ps at TT against 60 ps, IR drop VDD 2.10% and VSS 1.55%,
+DRC, LVS and the router's check clean, power 204 mW). R60 gave the
+channel between banks 5 and 6, where the clk pin, the trunk's riser and
+the lookup port's registers lie, a fifth tap of the top's clock tree,
+half way down the channel on the hub's net and delayed to the banks'
+insertion like the other four: in R58 those registers were clocked from
+tap 2 over a 150 um branch, 75.2 ps after the port registers' mean in
+sign-off. On the routed estimate the registers' spread fell from 69.4 to
+48.5 ps at SS, hold repair from 2,784 to 1,999 delay cells, and detailed
+routing converged to no marker in six passes (20 min 29 s). Repeaters on
+the long branches had been tried first and made those registers later,
+not earlier (R60, trial 1). The routed ECO now times the scan paths for
+hold as in shift, keeps 6 ps of hold at port inputs for flat timing, and
+mends hold from the control clock to the core clock by slower thresholds
+in the control clock's delay chain, whose match to the core clock is made
+on the placement estimate (R60's one hold miss after its data-path
+passes, -4.8 ps at FF, became +2.2 ps). Flat timing across both levels,
+every bank with its own parasitics, passes in `func` and `shift` at SS
+and FF (setup +3.9 ps in `func` at SS, within a bank; hold +2.2 ps at
+FF), the bank's budgets hold at all eight placed instances (least margin
+4.0 ps), and the routed database follows the bus plan on all 53 buses
+with no negative segment (R60). `make -j2 signoff` from a clean clone is
+listed in `signoff/pending` until it has run through.
+
+R58, the layout before, had its supply in paired stacks over the banks
+(each 1.6 um M8 strap drawn as two of 0.7 um), cells kept off the supply
+crossing beside station 5 where every earlier layout left its last router
+markers, scan inputs timed for hold as in shift at global routing, and
+hold repaired to 25 ps (15 ps at scan inputs) with delay cells on the
+failing leg where the endpoint has no setup room. DRC, LVS, the router's
+check and IR drop passed for the first time there; its ECO first read its
+constraints before the extraction, which moved the register that the port
+budgets count from by 21 ps, and now reads the extraction first (R58). It
+ended SIGNOFF OPEN on hold in `shift` (-2.9 ps at FF) and the port
+register skew (75.2 ps).
 
 Before that, the top was laid out again from the RTL of 421ac2c with a clock tree built as a
 structure below the trunk's taps (R47, R48): every register is reached
@@ -198,15 +205,18 @@ a delay buffer on the bank side in the balance's second round, which now
 counts from three quarters of a step; on R56's every bank is clocked 12
 to 22 ps before them (spread of the registers 60.6 ps). The routed ECO
 can only swap thresholds: a miss that needs a buffer or a larger cell
-after detailed routing stays. The tree's third-level buffer of
-tap 2 for the lookup port stands 150 um from its balance buffer, down the
-channel between banks 5 and 6, with no repeater: the port's registers
-are clocked up to 75 ps after the port registers' mean (R58). The global
-route stage reads its constraints before any parasitics, so its repair
-counts the port budgets from a register other than sign-off's (21 ps
-apart at SS in R58); the routed ECO and the bus plan's facts now read
-the parasitics first. The routed ECO times `func` only, so a hold miss at
-a scan input in `shift` stays.
+after detailed routing stays. The control clock is matched to the
+core clock on the placement estimate, and the core clock's tree then
+grows by about 33 ps at SS to the extracted wires while the control
+clock's does not; the routed ECO makes up for it by slower thresholds in
+the control clock's delay chain, which leaves hold from the control leaf
+to `core_state[0]` at +2.2 ps at FF and setup the other way at +20.4 ps
+(R60). Clock pin slew is 58.2 ps at TT against 60 ps (R60). Hold is still
+repaired with 1,999 delay cells at global routing, where the clock tree
+aimed at hundreds. The global route stage reads its constraints before
+any parasitics, so its repair counts the port budgets from a register
+other than sign-off's (21 ps apart at SS in R58); the routed ECO and the
+bus plan's facts read the parasitics first.
 
 ## Building
 
