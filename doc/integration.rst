@@ -13,7 +13,7 @@ The port behaviour is in the Interface chapter and the reasons behind
 each rule are in the Specification. The top's clock, power and IR drop
 figures come from its layout and sign-off run R60, which ends in SIGNOFF
 PASS, its pin positions from R44, whose floorplan and pins every later
-layout keeps, its chains from R44, and the bank's from R26's layout as
+layout keeps, its chains from R60, and the bank's from R26's layout as
 R55 rebuilt it from a clean clone and signed it off.
 
 Pins
@@ -357,15 +357,17 @@ only, with both clocks at 100 MHz. In functional operation you must hold
    * - 96 to 126
      - top
      - ``clk``
-     - 314 to 326
+     - 322 to 329
    * - 127
      - top
      - ``ctl_clk``
-     - 98
+     - 100
 
-The chains hold 44,040 flops, and the longest takes 353 shift cycles. The
-lengths are those that the scan shift check traced on R44's final database,
-where every chain shifted its pattern clean.
+The chains hold 44,140 flops, and the longest takes 353 shift cycles. The
+lengths are those that the scan shift check traced on R60's final database,
+where every chain shifted its pattern clean. The top's chains are
+stitched again at each layout's clock tree, so their lengths move by a few
+flops from one layout to the next.
 
 Latency on the delivered netlists
 ---------------------------------

@@ -198,6 +198,13 @@ Project checks on this database
   eight banks (``make latency-top-netlist``, built in 315 s): invalidation
   12 cycles (bound 14), lookup 12 (bound 13), invalidation interval 1.394
   cycles, sweep 144 cycles; every figure within its bound.
+* Scan shift (``make scan-sim-top``): 128 of 128 chains shift clean on
+  the final netlist, 44,140 flops on chains of 100 to 353 (the top's own
+  322 to 329 and the control clock's 100). SLVT (``make slvt-share``): top
+  2.2% of its own cells, bank 0.7%; each swapped copy fails, as it must.
+* Hand-off (``make handoff handoff-check budgets-doc``): every view read
+  back and timed once (PASS), the manifest in ``runs/handoff_manifest.rst``
+  and the bank's budgets in ``doc/budgets.rst`` regenerated from R60.
 * The project's clock report on the global route (``make clock-report``,
   ``build/clock_report_r60_grt``) is the one above; at FF the control
   clock's registers are 17.5 ps before the core clock's and the worst

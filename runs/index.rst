@@ -601,6 +601,26 @@ clocks ("none" below means the stage was not run).
      - 0
      - passed
      - 108,429 um2 of cells, 73%; 1,999 delay cells
+   * - R61
+     - both
+     - 59b03a5 to 2788859
+     - ``make -j2 signoff`` from a clean clone (see its record)
+     - see R60
+     - see R60
+     - see R60
+     - see R60
+     - see R60
+     - see R60
+   * - R62
+     - both
+     - 2788859
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -628,8 +648,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R52_ci_dry_run.rst``, ``R53_top_stage_trials.rst``,
 ``R54_top_routed_eco_trials.rst``, ``R55_top_layout_threshold_eco.rst``,
 ``R56_top_layout_single_vias.rst``, ``R57_ci_dry_run.rst``,
-``R58_top_layout_paired_stacks.rst``, ``R59_ci_dry_run.rst`` and
-``R60_top_channel_tap.rst``. R02 was the first placement of
+``R58_top_layout_paired_stacks.rst``, ``R59_ci_dry_run.rst``,
+``R60_top_channel_tap.rst``, ``R61_make_signoff_clean_clone.rst`` and
+``R62_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

@@ -49,9 +49,9 @@ signed off again in R55. RTL freeze is declared at commit a4a6ed6 (below).
 | top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | 39,554 cells at synthesis, 35,925 without buffers and ties | R48 |
 | bank utilization | 52% routed | 52% (flow report) | R26 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
-| scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, top 128 chains of 100 to 353 flops (44,140 with the banks'), all shifted clean on the final netlists | R26, R48 |
+| scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, top 128 chains of 100 to 353 flops (44,140 with the banks'), all shifted clean on the final netlists | R26, R60 |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R49 |
-| SLVT | at most 28% of cells | bank 0.7%, top 2.3%, both on the final database | R26, R48 |
+| SLVT | at most 28% of cells | bank 0.7%, top 2.2%, both on the final database | R26, R60 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
 | top power and IR drop | 2.5% of the rail, fed at the bump sites | 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed, with two eight-row supply stacks at each bank crossing (R55: 2.28% and 2.587% with one) | R60 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18, top 28 and 20 | R49 |
@@ -81,11 +81,15 @@ Murphi models; the whole RTL; the self-checking testbench, whose eleven
 runs pass on the RTL and, in sign-off's gate-level check, on the
 synthesized and final netlists of both levels; coverage and mutants at
 both levels (R49); the latency bounds on the RTL and on the final netlists
-(R50); and the bank partition, routed to GDS with its views and signed off:
-its whole sign-off run ends in SIGNOFF PASS with all 28 checks passed
-(R26, R40, and again on this commit's design files in R50). Its scan chains
-shift clean on the final netlist (12 of 12), and its routed utilization is
-51.6% by the project's own count.
+(R50, and the top's of R60); the bank partition, routed to GDS with its
+views and signed off: its whole sign-off run ends in SIGNOFF PASS with all
+28 checks passed (R26, R40, R50, and R55 on its rebuild from a clean
+clone). Its scan chains shift clean on the final netlist (12 of 12), and
+its routed utilization is 51.6% by the project's own count. And the top,
+routed to GDS and signed off in R60, with flat timing, the bank's budgets
+at its eight instances and the bus plan met on its routed database.
+Open: `make -j2 signoff` from a clean clone as one run, and release 1.0
+(`signoff/pending`).
 
 The top is signed off: R60's whole sign-off run with `--record` ends in
 SIGNOFF PASS with 29 checks passed (setup +15.0 ps at SS, hold +2.2 ps
@@ -247,4 +251,4 @@ of the flow is the only kit used.
 | `make budgets-doc` | the bank's budgets and the measured arrival at each placed instance, `doc/budgets.rst` |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
-and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57).
+and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57, R62).
