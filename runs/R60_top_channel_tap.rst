@@ -67,8 +67,11 @@ No overflow, 851,228 um of wire. Clock report on the routed estimate
     all           10192    439.9    463.7    488.4     48.5
     banks' mean internal arrival 454.7 ps, -9.0 ps from the clk registers' mean; worst edge 22.8 ps against 22 ps
 
-Clock pin slew 79.9 ps at SS and 47.2 ps at FF at worst; edge at FF 16.9
-ps against 16 ps.
+Clock pin slew 79.9 ps at SS, 57.5 ps at TT and 47.2 ps at FF at worst;
+edge at the bank pins 22.8 / 18.5 / 16.9 ps (SS/TT/FF) against the views'
+22 / 18 / 16 ps; banks' mean internal arrival -9.0 / -5.8 / -3.3 ps from
+the registers' mean (``make clock-report`` on this global route, all
+three corners).
 
 Laid out from there (``make top-final`` from the trial's clock tree and
 global route, copied into ``build/``): detailed routing converged to 0

@@ -621,6 +621,16 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R63
+     - both
+     - R60's top, R55's bank
+     - release 1.0: both sign-off runs with ``--release``, SIGNOFF PASS
+     - +15.0 ps (top), +3.9 ps (bank)
+     - 0
+     - +2.2 ps (top), +5.2 ps (bank)
+     - 0
+     - passed
+     - as R60 and R55
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -649,8 +659,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R54_top_routed_eco_trials.rst``, ``R55_top_layout_threshold_eco.rst``,
 ``R56_top_layout_single_vias.rst``, ``R57_ci_dry_run.rst``,
 ``R58_top_layout_paired_stacks.rst``, ``R59_ci_dry_run.rst``,
-``R60_top_channel_tap.rst``, ``R61_make_signoff_clean_clone.rst`` and
-``R62_ci_dry_run.rst``. R02 was the first placement of
+``R60_top_channel_tap.rst``, ``R61_make_signoff_clean_clone.rst``,
+``R62_ci_dry_run.rst`` and ``R63_release_1_0.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

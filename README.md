@@ -88,7 +88,9 @@ clone). Its scan chains shift clean on the final netlist (12 of 12), and
 its routed utilization is 51.6% by the project's own count. And the top,
 routed to GDS and signed off in R60, with flat timing, the bank's budgets
 at its eight instances and the bus plan met on its routed database.
-Open: `make -j2 signoff` from a clean clone as one run, and release 1.0
+Release 1.0 (tag `v1.0`): both levels pass their sign-off runs with the
+release bars, `signoff run --release` (R63). Open: `make -j2 signoff`
+from a clean clone as one run, and the top's hold repair by delay cells
 (`signoff/pending`).
 
 The top is signed off: R60's whole sign-off run with `--record` ends in
