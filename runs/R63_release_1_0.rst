@@ -1,5 +1,5 @@
-R63 Release 1.0: both levels' sign-off runs with the release bars
-=================================================================
+R63 Release 1.0 candidate: both levels' sign-off runs with the release bars
+===========================================================================
 
 ``signoff run signoff/NAME.toml --release``, each level in a folder of its
 own (``build/signoff/release_top``, ``build/signoff/release_bank``), on
@@ -26,4 +26,7 @@ Both reports carry ``"release": true``. The project's own rows left in
 ``signoff/pending`` at this release name no sign-off check: the hold
 repair's delay-cell count at the top (1,999 where the clock tree aimed at
 hundreds) and ``make -j2 signoff`` from a clean clone as one run (R61).
-The repository is tagged ``v1.0`` at the commit that records this run.
+The release runs read the databases in ``build/``, not those of one
+``make -j2 signoff`` from a clean checkout, which release 1.0 asks for
+first (R61 was resumed twice), so the commit that records this run is
+tagged ``v1.0-rc1``, a release candidate.

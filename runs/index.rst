@@ -624,7 +624,7 @@ clocks ("none" below means the stage was not run).
    * - R63
      - both
      - R60's top, R55's bank
-     - release 1.0: both sign-off runs with ``--release``, SIGNOFF PASS
+     - release 1.0 candidate: both sign-off runs with ``--release``, SIGNOFF PASS
      - +15.0 ps (top), +3.9 ps (bank)
      - 0
      - +2.2 ps (top), +5.2 ps (bank)

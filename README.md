@@ -88,10 +88,13 @@ clone). Its scan chains shift clean on the final netlist (12 of 12), and
 its routed utilization is 51.6% by the project's own count. And the top,
 routed to GDS and signed off in R60, with flat timing, the bank's budgets
 at its eight instances and the bus plan met on its routed database.
-Release 1.0 (tag `v1.0`): both levels pass their sign-off runs with the
-release bars, `signoff run --release` (R63). Open: `make -j2 signoff`
-from a clean clone as one run, and the top's hold repair by delay cells
-(`signoff/pending`).
+Release 1.0 candidate (tag `v1.0-rc1`): both levels' final databases
+pass their sign-off runs with the release bars, `signoff run --release`
+(R63). Release 1.0 itself waits for one `make -j2 signoff` from a clean
+checkout that runs through, with the project's own checks, before the
+release runs: R61's clean clone stopped twice at the bank's views on
+faults of the flow, which are fixed, and was resumed. Open as well: the
+top's hold repair by delay cells (`signoff/pending`).
 
 The top is signed off: R60's whole sign-off run with `--record` ends in
 SIGNOFF PASS with 29 checks passed (setup +15.0 ps at SS, hold +2.2 ps
