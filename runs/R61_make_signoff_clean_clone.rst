@@ -43,3 +43,15 @@ What it rebuilt
   (R58's, from which R60 started), and its clock
   tree stage gives R60's figures (registers 420.2 to 478.9 ps after the
   banks' balance).
+
+How it ended
+------------
+
+The resumed run reached the top's whole sign-off run. At 02:06 on the
+next day that run had passed every check up to the router's own check
+(43 min 49 s into it) and was in DRC when the machine that ran it was
+replaced; the run stopped, and its build folder, logs and report were
+lost with the machine. R61 therefore gives no verdict of the top's
+sign-off run, and none of the project's checks ran in it. Its figures
+above are those read while it ran. ``make -j2 signoff`` was run again
+from a new clean clone as one run (R64).
