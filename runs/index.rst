@@ -631,6 +631,36 @@ clocks ("none" below means the stage was not run).
      - 0
      - passed
      - as R60 and R55
+   * - R64
+     - both
+     - 0fa677b
+     - ``make -j2 signoff`` from a clean clone, one run, 5 h 36 min: SIGNOFF PASS at both levels, every project check passing
+     - +15.0 ps (top), +3.9 ps (bank)
+     - 0
+     - +2.2 ps (top), +5.2 ps (bank)
+     - 0
+     - passed
+     - as R60 and R55
+   * - R65
+     - both
+     - 0fa677b
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R66
+     - both
+     - 0fa677b (R64's databases)
+     - release 1.0: both sign-off runs with ``--release``, SIGNOFF PASS
+     - +15.0 ps (top), +3.9 ps (bank)
+     - 0
+     - +2.2 ps (top), +5.2 ps (bank)
+     - 0
+     - passed
+     - as R60 and R55
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -660,7 +690,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R56_top_layout_single_vias.rst``, ``R57_ci_dry_run.rst``,
 ``R58_top_layout_paired_stacks.rst``, ``R59_ci_dry_run.rst``,
 ``R60_top_channel_tap.rst``, ``R61_make_signoff_clean_clone.rst``,
-``R62_ci_dry_run.rst`` and ``R63_release_1_0.rst``. R02 was the first placement of
+``R62_ci_dry_run.rst``, ``R63_release_1_0.rst``,
+``R64_make_signoff_release.rst``, ``R65_ci_dry_run.rst`` and
+``R66_release_1_0.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

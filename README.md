@@ -29,7 +29,8 @@ plan (`doc/bus_plan.rst`) and the top's track budget
 
 Each figure names the run that gave it; the runs are listed in
 `runs/index.rst`. The top's layout figures come from R60, made by the flow
-of 01b7b23 on the RTL of 421ac2c (R48's, from c917edb, where named); the
+of 01b7b23 on the RTL of 421ac2c, and are the same in R64, the release
+build from a clean clone of 0fa677b (R48's, from c917edb, where named); the
 bank's layout is R26's as the flow of 7c1b14c rebuilds it from a clean
 clone, with the same netlist and its clock pin moved inside the outline,
 signed off again in R55. RTL freeze is declared at commit a4a6ed6 (below).
@@ -56,8 +57,21 @@ signed off again in R55. RTL freeze is declared at commit a4a6ed6 (below).
 | top power and IR drop | 2.5% of the rail, fed at the bump sites | 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed, with two eight-row supply stacks at each bank crossing (R55: 2.28% and 2.587% with one) | R60 |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 18, top 28 and 20 | R49 |
 | protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
+| `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | 5 h 36 min, SIGNOFF PASS at both levels, every project check passing; the time is not met | R64 |
+| release 1.0 | `signoff run --release` passes at both levels | tsu_bank 29 passed, tsu_top 30 passed, release true | R66 |
 
 ## Status
+
+Release 1.0 is commit 0fa677b (tag `v1.0`). From a clean clone of it,
+with an empty build folder on a machine whose build cache was empty, one
+`make -j2 signoff` rebuilt both levels from their sources to GDS, ran
+each level's whole sign-off run and the project's own checks, and
+passed: `SIGNOFF PASS tsu_bank: 29 passed` and `SIGNOFF PASS tsu_top:
+30 passed`, every project check passing, in 5 h 36 min (R64), against
+the aim of five hours or less. Both
+levels then passed `signoff run --release` on that run's databases:
+tsu_bank 29 checks, tsu_top 30 checks, each report with `"release":
+true` (R66). The later commits add the records of those runs only.
 
 RTL freeze is declared at commit a4a6ed6, and any later change needs a
 reason from a report, a review or a failing test. Two changes have
@@ -81,106 +95,46 @@ Murphi models; the whole RTL; the self-checking testbench, whose eleven
 runs pass on the RTL and, in sign-off's gate-level check, on the
 synthesized and final netlists of both levels; coverage and mutants at
 both levels (R49); the latency bounds on the RTL and on the final netlists
-(R50, and the top's of R60); the bank partition, routed to GDS with its
-views and signed off: its whole sign-off run ends in SIGNOFF PASS with all
-28 checks passed (R26, R40, R50, and R55 on its rebuild from a clean
-clone). Its scan chains shift clean on the final netlist (12 of 12), and
-its routed utilization is 51.6% by the project's own count. And the top,
-routed to GDS and signed off in R60, with flat timing, the bank's budgets
-at its eight instances and the bus plan met on its routed database.
-Release 1.0 candidate (tag `v1.0-rc1`): both levels' final databases
-pass their sign-off runs with the release bars, `signoff run --release`
-(R63). Release 1.0 itself waits for one `make -j2 signoff` from a clean
-checkout that runs through, with the project's own checks, before the
-release runs: R61's clean clone stopped twice at the bank's views on
-faults of the flow, which are fixed, and was resumed. Open as well: the
-top's hold repair by delay cells (`signoff/pending`).
+(R50, R60, R64); the bank partition, routed to GDS with its views and
+signed off (R26, R40, R50, R55, R64); the top, routed to GDS and signed
+off (R60, R64), with flat timing across both levels in `func` and `shift`
+at SS and FF, the bank's budgets at its eight instances and the bus plan
+met on its routed database (R60, R64); the hand-off views with their
+manifest (R64); release 1.0 (R64, R66).
 
-The top is signed off: R60's whole sign-off run with `--record` ends in
-SIGNOFF PASS with 29 checks passed (setup +15.0 ps at SS, hold +2.2 ps
-at FF in both modes, port register skew 26.7 ps against 58.8 ps, clock
-pin slew 58.2 ps at TT against 60 ps, IR drop VDD 2.10% and VSS 1.55%,
-DRC, LVS and the router's check clean, power 204 mW). R60 gave the
-channel between banks 5 and 6, where the clk pin, the trunk's riser and
-the lookup port's registers lie, a fifth tap of the top's clock tree,
-half way down the channel on the hub's net and delayed to the banks'
-insertion like the other four: in R58 those registers were clocked from
-tap 2 over a 150 um branch, 75.2 ps after the port registers' mean in
-sign-off. On the routed estimate the registers' spread fell from 69.4 to
-48.5 ps at SS, hold repair from 2,784 to 1,999 delay cells, and detailed
-routing converged to no marker in six passes (20 min 29 s). Repeaters on
-the long branches had been tried first and made those registers later,
-not earlier (R60, trial 1). The routed ECO now times the scan paths for
-hold as in shift, keeps 6 ps of hold at port inputs for flat timing, and
-mends hold from the control clock to the core clock by slower thresholds
-in the control clock's delay chain, whose match to the core clock is made
-on the placement estimate (R60's one hold miss after its data-path
-passes, -4.8 ps at FF, became +2.2 ps). Flat timing across both levels,
-every bank with its own parasitics, passes in `func` and `shift` at SS
-and FF (setup +3.9 ps in `func` at SS, within a bank; hold +2.2 ps at
-FF), the bank's budgets hold at all eight placed instances (least margin
-4.0 ps), and the routed database follows the bus plan on all 53 buses
-with no negative segment (R60). `make -j2 signoff` from a clean clone is
-listed in `signoff/pending` until it has run through.
+Open, in `signoff/pending`: the top's hold is repaired with 1,999 delay
+cells at global routing (R60, R64), where the clock tree aimed at
+hundreds; and `make -j2 signoff` took 5 h 36 min against the aim of five
+hours (R64), most of the excess in the bank's routing and its routed ECO,
+which routes every net again.
 
-R58, the layout before, had its supply in paired stacks over the banks
-(each 1.6 um M8 strap drawn as two of 0.7 um), cells kept off the supply
-crossing beside station 5 where every earlier layout left its last router
-markers, scan inputs timed for hold as in shift at global routing, and
-hold repaired to 25 ps (15 ps at scan inputs) with delay cells on the
-failing leg where the endpoint has no setup room. DRC, LVS, the router's
-check and IR drop passed for the first time there; its ECO first read its
-constraints before the extraction, which moved the register that the port
-budgets count from by 21 ps, and now reads the extraction first (R58). It
-ended SIGNOFF OPEN on hold in `shift` (-2.9 ps at FF) and the port
-register skew (75.2 ps).
-
-Before that, the top was laid out again from the RTL of 421ac2c with a clock tree built as a
-structure below the trunk's taps (R47, R48): every register is reached
-through the same stages, clock gates stand beside their registers, early
-leaf groups are trimmed, each bank's clock pin has a buffer of its own,
-and each tap's register side is delayed to the bank view's insertion. On
-the routed estimate the registers' arrivals spread over 54.1 ps at SS
-(R44: 189.4 ps), the banks' mean internal arrival is within 1 ps of theirs
-(R44: 36.7 ps after), and with the chains stitched by leaf group hold
-takes 1,379 delay cells (R44: 8,459). Global routing ends at -19.1 ps of
-setup with hold met at both corners, and detailed routing converges in
-44 minutes to 4 violations (R44: 11,072 after 2 h 41 min). Its whole
-sign-off run (41 minutes, with `--record`) passes 22 checks, among them
-clocks, whose port register skew (41.6 ps) and clock pin slew (51.3 ps at
-TT) are now within their limits, IR drop (1.56% and 1.91%), power
-(203.5 mW), gate-level simulation, equivalence and the SDC checks (R48).
-It fails on:
-
-* DRC, 2 rules: M6 maximum width on 1,225 markers, the M6 pads that the
-  supply's via stacks take from the 1.6 um M8 straps, and V7 enclosure on
-  161 markers (R44: 20 rules, 3,984 markers);
-* LVS and the router's own check: the router's last 4 markers, two of
-  them shorts from station 5 nets to the supply's via stack (R44: 615
-  shorts, one VDD to VSS);
-* slack: setup -88.1 ps at SS on 525 endpoints, the worst from the walk
-  controller's refill register to station 7's command register, and hold
-  -1.9 ps at FF on 2 scan inputs (R44: -195.3 ps and -49.0 ps);
-* slew: 33 pins over 0.32 ns, 0.401 ns at worst, on the one long net that
-  carries `scan_en` to the `scan_out` gates.
-
-Its levels check, which failed because the bank's sign-off predated the
-top's RTL change, and its clocks check, which failed only on the pending
-row that it no longer needed, pass when run again (R50). Flat timing
-across both levels matches sign-off: setup -88.1 ps in `func` at SS, hold
--2.7 ps at FF on 4 endpoints from bank 5's responses to its station, and
-every session in `shift` passes setup (R48). Inside a bank setup is
-+3.9 ps and hold +5.5 ps, and hold into the banks +33.0 ps at FF (R44:
--4.3 ps). The bank's budgets hold at six instances; banks 0 and 4, whose
-clock pins are 32 ps late because their tap took a delay buffer on the
-bank side, see inputs down to -6.0 ps (2 faults; R44: 8, down to
--64.5 ps). All 128 scan chains shift clean on the top's final netlist
-(R48). The global route still fills M4 and M6 in the hub's band of the
-spine (track budget, R48); a route that holds back 0.25, 0.25, 0.2, 0.15,
-0.1 and 0.1 of M2 to M7 clears too, with 10% more wire (R48). A routed
-ECO that routed again the nets of the router's last 4 markers ended with
-20 (R51), so the top's ECO stage changes no wire. The
-design is not signed off at the top.
+How the top was closed. R60 gave the channel between banks 5 and 6, where
+the clk pin, the trunk's riser and the lookup port's registers lie, a
+fifth tap of the top's clock tree, half way down the channel on the hub's
+net and delayed to the banks' insertion like the other four: in R58 those
+registers were clocked from tap 2 over a 150 um branch, 75.2 ps after the
+port registers' mean in sign-off. On the routed estimate the registers'
+spread fell from 69.4 to 48.5 ps at SS, hold repair from 2,784 to 1,999
+delay cells, and detailed routing converged to no marker in six passes
+(20 min 29 s). Repeaters on the long branches had been tried first and
+made those registers later, not earlier (R60, trial 1). The routed ECO
+times the scan paths for hold as in shift, keeps 6 ps of hold at port
+inputs for flat timing, and mends hold from the control clock to the core
+clock by slower thresholds in the control clock's delay chain, whose match
+to the core clock is made on the placement estimate (R60's one hold miss
+after its data-path passes, -4.8 ps at FF, became +2.2 ps). Before that,
+R58 drew the supply in paired stacks over the banks (each 1.6 um M8 strap
+as two of 0.7 um) and kept cells off the supply crossing beside station 5,
+where every earlier layout left its last router markers: DRC, LVS, the
+router's check and IR drop passed there for the first time. R47 and R48
+built the top's clock tree as a structure below the trunk's taps (every
+register reached through the same stages, clock gates beside their
+registers, each bank's clock pin with a buffer of its own, each tap's
+register side delayed to the bank view's insertion): the registers'
+spread on the routed estimate fell from 189.4 ps (R44) to 54.1 ps and
+hold repair from 8,459 to 1,379 delay cells, and detailed routing
+converged where R44 left 11,072 violations. Each of these runs has its
+record in `runs/`.
 
 Known weaknesses: a stream of lookups to a single bank runs at four
 lookups in about nine cycles, because each bank has four lookup credits, so
@@ -205,14 +159,12 @@ it drifts. Two mutants survive in the bank that no test can reach from the
 ports (an ECC data bit that the injection cannot flip, and EPN bits that
 every 4 KB tag in a set shares). The cut LEF opens one track pitch around
 each signal pin on M3 and assumes that the bank has no other M3 metal
-there; the routed top's DRC shows no marker there (R48). The bank's layout
+there; the routed top's DRC shows no marker there (R48, R60). The bank's layout
 was made with its gap obstructions in place; the router marked six wires
 against them, which the finish stage takes out (R26). The top's clock
-tree is balanced on placement estimates: on R48's routed estimate banks 0
-and 4 were clocked 32 ps after the top's registers, since their tap took
-a delay buffer on the bank side in the balance's second round, which now
-counts from three quarters of a step; on R56's every bank is clocked 12
-to 22 ps before them (spread of the registers 60.6 ps). The routed ECO
+tree is balanced on placement estimates: on R60's routed estimate the
+banks' mean internal arrival is 9.0 ps before the top registers' mean at
+SS (R48: banks 0 and 4 were 32 ps after them). The routed ECO
 can only swap thresholds: a miss that needs a buffer or a larger cell
 after detailed routing stays. The control clock is matched to the
 core clock on the placement estimate, and the core clock's tree then
@@ -256,4 +208,4 @@ of the flow is the only kit used.
 | `make budgets-doc` | the bank's budgets and the measured arrival at each placed instance, `doc/budgets.rst` |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
-and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57, R62).
+and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57, R62, R65).
