@@ -124,15 +124,23 @@ Clocks
 The two clocks are related. ``ctl_clk`` must be divided from the source of
 ``clk`` so that each of its rising edges coincides with every other rising
 edge of ``clk`` at the block's pins. Every path between the domains is timed
-in one ``clk`` cycle and no synchronizer protects it. ``ctl_clk`` must
-therefore never come from an unrelated source, and your tree must deliver
-aligned edges to the two pins.
+in one ``clk`` cycle and no synchronizer protects it, so ``ctl_clk`` must
+never come from an unrelated source.
 
-Each clock has its own tree inside the block. The ``ctl_clk`` tree is
-delayed at its root to match the ``clk`` tree at the crossing registers.
-Your chip tree must treat each clock pin as a sink with the insertion delay
-below, which is the mean arrival at the block's port registers. The block's
-port budgets are timed against that mean arrival.
+The block is timed with both clock pins on one edge, within the setup and
+hold uncertainty of 35 ps and 8 ps. Beyond these, the paths between the
+domains keep the hold slack at FF and the setup slack at SS of the
+signed-off layout, which are 2.2 ps and 20.4 ps in release 1.0. Your tree
+must therefore deliver the ``ctl_clk`` edge to its pin at most 2.2 ps
+before the ``clk`` edge and at most 20.4 ps after it.
+
+Each clock has its own tree inside the block. The insertion delays below
+serve each clock's own port budgets. Each is the mean arrival at the
+block's port registers of that clock, the reference against which those
+ports are timed, and your chip tree can treat the clock pin as a sink with
+that insertion delay among the other sinks of the same clock. The offset
+between the two pins is set by the limits above, not by the difference
+between the two rows.
 
 .. list-table::
    :header-rows: 1

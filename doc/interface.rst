@@ -168,7 +168,8 @@ Fabric response, ``fab_rsp_data``:
    * - 29:14
      - sequence number
      - for an invalidation, its own number; for a tlbsync, the number of
-       the last invalidation before it; 0 for an error
+       the last invalidation or rewrite sweep issued before it; 0 for an
+       error
    * - 63:30
      - reserved
      -
@@ -202,7 +203,9 @@ North: core-ring invalidations and acknowledgments (``clk``)
 
 ``ring_inv_data`` has the fabric command layout, for opcodes 1 to 4 only,
 with the invalidation's sequence number in bits 101:86 and the fabric tag
-in bits 11:4. A tlbsync and a context rewrite are never sent to the ring.
+in bits 11:4. Fields that the opcode does not use are copied from the
+command unchanged. A tlbsync and a context rewrite are never sent to the
+ring.
 
 ``ring_ack_data`` holds one bit per core. A set bit i means that core i
 has performed its oldest invalidation that it has not yet acknowledged. A
@@ -341,7 +344,7 @@ Walk launch, ``walk_req_data``:
 
 So a page walk carries the VSID in bits 38:15 and EA[27:12] in bits 54:39,
 and a segment walk carries the PID in bits 28:13 and the ESID in bits
-48:29.
+48:29. EA bits below the page size are those of the lookup, not zero.
 
 Refill, ``walk_fill_data``:
 
@@ -374,7 +377,8 @@ Refill, ``walk_fill_data``:
      - reserved
 
 The walker returns exactly one refill for each walk, with the walk's ID and
-kind, in any order. A refill whose ID names no walk in flight, or whose
+kind, in any order. A refill must not name a walk before ``walk_req`` has
+transferred it. A refill whose ID names no walk in flight, or whose
 kind differs from the walk's, is dropped and counted in
 ``REFILL_DROP_COUNT``. A segment refill with page size 3 is taken as a
 fault.
@@ -463,7 +467,8 @@ handshake, so an access takes a few cycles. Bytes whose ``wstrb`` bit is
      - RO
      - 0
      - bit 0: a context write is in progress; bit 1: a tlbsync is waiting;
-       bit 2: invalidations are in flight
+       bit 2: an accepted invalidation or rewrite sweep is not yet
+       acknowledged by all eight banks
    * - 0x008
      - ``CORE_ENABLE``
      - RW
@@ -479,33 +484,33 @@ handshake, so an access takes a few cycles. Bytes whose ``wstrb`` bit is
      - ``ECC_CORRECTED``
      - RW
      - 0
-     - single-bit errors seen; a write clears it
+     - single-bit errors seen
    * - 0x014
      - ``ECC_UNCORRECTABLE``
      - RW
      - 0
-     - double-bit errors seen; a write clears it
+     - double-bit errors seen
    * - 0x018
      - ``ECC_LOG``
      - RW
      - 0
      - the last error: bit 0 valid, bit 1 double, bit 2 tag word, bits 5:3
-       bank, bits 7:6 way, bits 14:8 set; a write clears it
+       bank, bits 7:6 way, bits 14:8 set
    * - 0x01C
      - ``RETRY_COUNT``
      - RW
      - 0
-     - lookups answered with retry; a write clears it
+     - lookups answered with retry
    * - 0x020
      - ``REFILL_DROP_COUNT``
      - RW
      - 0
-     - refills dropped for an unknown walk ID; a write clears it
+     - refills dropped for an unknown walk ID
    * - 0x024
      - ``CMD_ERROR_COUNT``
      - RW
      - 0
-     - fabric commands answered with an error; a write clears it
+     - fabric commands answered with an error
    * - 0x080 + 4i
      - ``CONTEXT[i]``
      - RW
@@ -513,13 +518,16 @@ handshake, so an access takes a few cycles. Bytes whose ``wstrb`` bit is
      - context table entry i (0 to 31): bits 7:0 LPID, bits 23:8 PID, bit
        31 valid
 
-Counters saturate at 0xFFFF_FFFF. A read or write of any other address,
-and a write to ``ID`` or ``STATUS``, gets SLVERR and changes nothing. A
-read that gets SLVERR returns 0.
+Counters saturate at 0xFFFF_FFFF. A write to a counter or to ``ECC_LOG``
+clears the bytes whose ``wstrb`` bit is 1, whatever the data. Bits that a
+row does not list (for example ``ECC_INJECT`` bits 31:5 and 3:2 and
+``CONTEXT[i]`` bits 30:24) read as 0 and ignore writes. A read or write of
+any other address, and a write to ``ID`` or ``STATUS``, gets SLVERR and
+changes nothing. A read that gets SLVERR returns 0.
 
 ``ECC_INJECT`` applies to every fill written while it is set, in every
 bank. A single error flips codeword bit 0 and a double error flips bits 0
-and 1 of the chosen word.
+and 1 of the chosen word. Bits 1:0 set to 3 inject nothing.
 
 Context writes
 ~~~~~~~~~~~~~~
@@ -562,15 +570,18 @@ fixed as follows.
    * - a refill and an invalidation in one cycle
      - the invalidation is issued first, so the refill is checked against
        it
-   * - a refill and any invalidation of its context issued after its
-       lookup passed the context table, or issued before it but not yet
-       performed in the lookup's bank when the lookup read it
+   * - a refill and any invalidation whose mask holds its context tag,
+       issued after its lookup passed the context table, or issued before
+       it but not yet performed in the lookup's bank when the lookup read
+       it
      - the refill is not installed and the lookup gets a retry
    * - a lookup and a context write in one cycle
      - the lookup sees the table as it was before the write
    * - a lookup and a rewrite of its context while it is in flight
-     - the lookup gets no-context if it is still inside the top when the
-       rewrite's sweep is issued, whatever its bank or refill returns
+     - the lookup gets no-context if it has passed the context table and
+       has not yet reached the South queue when the rewrite's sweep is
+       issued, whatever its bank or refill returns; a response already in
+       the South queue leaves unchanged
    * - an AXI context write and fabric invalidations
      - the old context stays matched by invalidations until its sweep is
        acknowledged
@@ -727,7 +738,9 @@ credits and four lookup credits for each bank.
      - the bank's chains
 
 Each signal of ``rsp_`` and ``ack_`` is valid for one cycle and has no
-ready. A command, lookup or acknowledgment is a one-cycle event.
+ready. A command, lookup or acknowledgment is a one-cycle event. Without
+contention, ``rsp_valid`` or ``ack_done`` is high six cycles after the
+lookup or probe is valid at the bank's pins.
 
 Lookups are sent to bank ``EA[30:28] ^ EA[33:31]``. Inside a bank the set
 is the page number's low seven bits: EA[18:12] for 4 KB pages, EA[22:16]

@@ -70,18 +70,27 @@ Lookups
 
 A requester sends a lookup on the South port with its LPID, PID and
 effective address. The top finds the context tag among the entries that are
-valid for lookups. A lookup whose context is not in the table is answered
-with status no-context and goes no further. Any other lookup is sent by the
-hub to its bank on the lookup bus.
+valid for lookups. The lookup reads the context table in the cycle in which
+it moves from the port register into the CAM stage register, and this is
+the cycle meant by "a lookup and a context write in one cycle" in the
+Interface chapter, Ordering and meeting requests. A lookup whose context is
+not in the table is answered with status no-context and goes no further.
+Any other lookup is sent by the hub to its bank on the lookup bus.
 
 The bank looks the context tag and ESID up in its segment cache, which gives
 the VSID and the segment's base page size. On a segment-cache hit it reads
-the set that the page maps to, checks the four tag words and compares each
-way with the context tag, the page size and the page number masked to that
-size. A matching way is a hit, and its data word gives the real page number
+the set that the page maps to, checks the tag words of the valid ways and
+compares each way with the context tag, the page size and the page number
+masked to that size. A matching way is a hit, and its data word gives the real page number
 and attributes. A segment-cache hit without a matching way is a page miss,
 and a segment-cache miss is a segment miss. The hub passes a hit to the
 South port and a miss to the walk control.
+
+Lookups leave the CAM stage in order, so a lookup that waits for a credit
+of its bank holds back every lookup behind it. For example, while the
+in-flight table and the miss queue are full, a bank's misses keep its
+credits, and a hit to another bank waits behind the next lookup to that
+bank.
 
 Walks and refills
 ~~~~~~~~~~~~~~~~~
@@ -114,17 +123,19 @@ The walker returns one refill for each walk, in any order.
      - nothing
      - retry
 
-A lookup becomes stale when an invalidation of its context may have been
-missed by its walk, as ordering rule 4 defines. A stale refill gets retry
-even when it reports a fault, because the walk read a page table that has
-changed since. After a segment fill, you repeat the lookup, and it then
-finds the segment and hits or misses in the page entries.
+A lookup becomes stale when an invalidation whose mask holds its context
+tag may have been missed by its walk, as ordering rule 4 defines. A stale
+refill gets retry even when it reports a fault, because the walk read a
+page table that has changed since. After a segment fill, you repeat the
+lookup, and it then finds the segment and hits or misses in the page
+entries.
 
 tlbsync
 ~~~~~~~
 
-A tlbsync holds every later fabric command until it completes, in two
-steps:
+A tlbsync holds every later fabric command and the sweep of every later
+context rewrite until it completes, so a rewrite taken meanwhile also holds
+the AXI slave. It completes in two steps:
 
 1. It waits until every earlier invalidation has been acknowledged by all
    eight banks, the queue to the core ring is empty and the acknowledgment
@@ -133,10 +144,10 @@ steps:
    buffers, the miss queue, the responses held in the in-flight table and
    the South queue) and waits until no old response remains.
 
-Its response then carries the number of the last invalidation issued
-before it. The tlbsync does not wait for walks in flight. A walk that an
-earlier invalidation covers is already stale, so its refill installs
-nothing and its lookup gets retry.
+Its response then carries the number of the last invalidation or rewrite
+sweep issued before it. The tlbsync does not wait for walks in flight. A
+walk that an earlier invalidation covers is already stale, so its refill
+installs nothing and its lookup gets retry.
 
 Context writes
 ~~~~~~~~~~~~~~
@@ -145,9 +156,10 @@ You load the context table over AXI. A write to a valid entry is a context
 rewrite, which the Interface chapter describes in its three steps. Its sweep
 is ordered with the fabric invalidations and takes a sequence number like
 them, but it is not sent to the core ring and gets no fabric response. The
-numbers in fabric responses can therefore skip values. The sweep marks every
-lookup of the old context still in the top when it is issued, and each
-marked lookup is answered with no-context, as ordering rule 6 describes.
+numbers in fabric responses can therefore skip values. When the sweep is
+issued, it marks every lookup of the old context that has passed the
+context table and not yet reached the South queue, and each marked lookup
+is answered with no-context, as ordering rule 6 describes.
 
 Software should not give two valid entries the same LPID and PID. If it
 does, the lower-numbered entry answers lookups and invalidations clear
@@ -350,7 +362,8 @@ The arbiter grants the SRAM port in stage G. Commands in order have
 priority, except that during a sweep a waiting lookup gets one cycle in
 four. A lookup with a segment miss needs no SRAM cycle. A fill holds the
 port for three cycles (it reads the set's tags, chooses a way and writes),
-and no read is granted while a fill's write is pending. The unit also keeps
+and no read is granted while a fill's write is pending or while a read's
+later ECC reports wait (Error handling). The unit also keeps
 the bank's last-cleared number, a 16-bit register that resets to 0 and
 takes the number of each probe as it clears and of each sweep as it clears
 its last set.
@@ -359,11 +372,23 @@ its last set.
 ~~~~~~~~~~~~~~~~~
 
 The segment cache maps a context tag and ESID to a VSID and a base page
-size. It has ``SEG_ENTRIES`` entries in flops (16 planned, 8 to 24
-accepted), and this parameter moves the bank's size more than any other. A
-segment fill reuses the entry with the same tag and ESID, else an invalid
-entry, else the next entry in round-robin order. Sweeps clear
-entries as described under Invalidations.
+size. It has ``SEG_ENTRIES`` entries in flops (8 to 24 accepted; the
+delivered bank has 24), and this parameter moves the bank's size more than
+any other. A segment fill reuses the entry with the same tag and ESID, else
+the lowest invalid entry, else the entry that a pointer names if it is not
+kept, else the lowest entry that is not kept. The pointer starts at 0 after
+reset and steps on after every fill that replaces a valid entry, whichever
+entry it replaced. A fill that finds every entry valid and kept installs
+nothing. Sweeps clear entries as described
+under Invalidations.
+
+A filled entry is kept for the lookup that asked for it. It stays kept
+until a lookup hits it, or until 1,024 to 2,048 cycles after its fill,
+whichever comes first. A segment walk's lookup that is repeated within
+1,024 cycles of its fill therefore finds its segment, however many other
+segments the bank fills meanwhile, and no more than ``SEG_ENTRIES`` fills
+are ever waiting for their repeats in one bank, so every other repeated
+lookup gets an entry once those have been read or have expired.
 
 ``tsu_sweep``
 ~~~~~~~~~~~~~
@@ -378,9 +403,11 @@ cycles that the arbiter grants to waiting lookups.
 
 Eight SRAM wrappers, a tag SRAM and a data SRAM for each way, together with
 512 valid flops and a tree PLRU of three bits for each set. The valid bits
-are flops so that a probe or sweep clears ways without an SRAM write. The
-PLRU is updated on a lookup hit and on a fill. A page fill reuses a valid
-way with the same tag, else the lowest invalid way, else the PLRU victim. It
+are flops so that a probe or sweep clears ways without an SRAM write. Bit 0
+of the PLRU names the pair to replace, bit 1 the way within ways 0 and 1,
+and bit 2 the way within ways 2 and 3. A lookup hit or a fill points each
+bit that it passes away from its own way. A page fill reuses a valid way
+with the same tag, else the lowest invalid way, else the PLRU victim. It
 writes the tag and data words, sets the valid bit and updates the PLRU.
 
 ``tsu_ecc_enc`` and ``tsu_ecc_dec``
@@ -508,7 +535,7 @@ ring takes one invalidation every two cycles and the cores acknowledge at
 that rate.
 
 A sweep is answered within 300 cycles of its acceptance when no other sweep
-is ahead of it.
+and no waiting tlbsync is ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -532,9 +559,11 @@ is ahead of it.
 The bound is therefore met with about 100 cycles to spare.
 
 Lookups enter at most one per cycle at the South port. A lookup credit
-returns about nine cycles after its issue, so lookups spread over the banks
-run at one per cycle, while a stream to a single bank runs at four lookups
-in nine cycles.
+returns nine cycles after its issue, because a slot of the hub takes a new
+lookup in the cycle in which its response leaves, and each slot writes its
+result fields on its own path, so a bank's returning hit never holds back a
+lookup. Lookups spread over the banks therefore run at one per cycle, while
+a stream to a single bank runs at four lookups in nine cycles.
 
 Ordering rules
 --------------
@@ -751,17 +780,26 @@ Error handling
      - nothing installed, the lookup gets retry
      - ``RETRY_COUNT``
 
-A tag word is checked on every read of its set, by lookups, probes, sweeps
-and fills alike. A way whose tag syndrome is not zero cannot match, so the
-compare can use the raw tags in parallel with the syndromes. A data word is checked only when its way
-hits. Stored words are not rewritten, so a single-bit error is corrected
-and counted again on each hit. ``RETRY_COUNT`` counts every retry response,
-including those after a segment fill.
+The tag word of every valid way is checked on every read of its set, by
+lookups, probes, sweeps and fills alike. Invalid ways are not checked,
+because they hold whatever the SRAM held. A way whose tag syndrome is not
+zero cannot match, so the compare can use the raw tags in parallel with the
+syndromes. A data word is checked only when its way hits for a lookup, and
+probes, sweeps and fills check no data word. Stored words are not
+rewritten, so a single-bit error is corrected and counted again on each
+hit. ``RETRY_COUNT`` counts every retry response, including those after a
+segment fill.
 
 Each error is reported by its bank on ``ack_ecc_corr`` or
-``ack_ecc_uncorr`` with ``ack_ecc_info``. Reports from several banks in one
-cycle are all counted, and ``ECC_LOG`` keeps the one from the lowest
-numbered bank. AXI errors are given in the Interface chapter.
+``ack_ecc_uncorr`` with ``ack_ecc_info``. A read that finds more than one
+error sends one report for each, one in each cycle: its bad tag words in
+way order, then the hit's data word. While a read's later reports wait,
+the bank's arbiter grants no read, so no report is lost. Reports from
+several banks in one cycle are all counted, and ``ECC_LOG`` keeps the last
+report, which for a read with several errors is its last one. Of several
+banks' reports in one cycle it keeps a double error before a single one,
+and then the one from the lowest numbered bank.
+AXI errors are given in the Interface chapter.
 
 Clocking
 --------
@@ -780,8 +818,10 @@ runs to the hub and then east and west along the spine as a balanced trunk
 with a tap for each pair of banks. The top's registers are balanced to the
 bank's internal insertion delay, taken from its timing view, and the SRAM
 clock pins hang on the register tree. ``ctl_clk`` enters on the east edge,
-and its tree is delayed at its root to match the insertion of the ``clk``
-tree at the crossing registers.
+and a chain of delay buffers at its root makes the mean arrival at its
+registers equal to the mean arrival at the ``clk`` tree's registers at SS,
+on the placement estimate. After routing, an ECO moves cells of that chain
+to slower thresholds where the hold of the crossing needs it.
 
 Timing uses a setup uncertainty of 35 ps, a hold uncertainty of 8 ps and a
 5% OCV derate (10% on the SRAM, whose view is typical only). Hold is met at

@@ -63,6 +63,7 @@ module tsu_bank
   logic [SLOT_W-1:0]           issue_slot;
   logic [PAYLOAD_W-1:0]        issue_data;
   logic                        lookup_waiting;
+  logic                        reads_held;
   logic                        sweep_busy;
   logic                        sweep_step;
   logic                        sweep_last;
@@ -86,6 +87,7 @@ module tsu_bank
   logic [SET_W-1:0]            clear_set;
   logic [WAYS-1:0]             clear_ways;
   logic                        fill_ready;
+  logic                        reports_waiting;
 
   // register the reset and the settings at their pins
   always_ff @(posedge clk) begin
@@ -126,10 +128,12 @@ module tsu_bank
     .issue_slot      (issue_slot),
     .issue_data      (issue_data),
     .lookup_waiting  (lookup_waiting),
+    .reads_held      (reads_held),
     .sweep_busy      (sweep_busy),
     .sweep_step      (sweep_step),
     .sweep_last      (sweep_last),
-    .fill_ready      (fill_ready)
+    .fill_ready      (fill_ready),
+    .reports_waiting (reports_waiting)
   );
 
   // segment cache
@@ -158,6 +162,7 @@ module tsu_bank
     .scan_en        (scan_en),
     .issue_op       (issue_op),
     .lookup_waiting (lookup_waiting),
+    .reads_held     (reads_held),
     .busy           (sweep_busy),
     .step           (sweep_step),
     .last           (sweep_last),
@@ -197,6 +202,7 @@ module tsu_bank
     .clear_set       (clear_set),
     .clear_ways      (clear_ways),
     .fill_ready      (fill_ready),
+    .reports_waiting (reports_waiting),
     .rsp_valid       (rsp_valid),
     .rsp_slot        (rsp_slot),
     .rsp_status      (rsp_status),

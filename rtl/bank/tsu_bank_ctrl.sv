@@ -38,12 +38,14 @@ module tsu_bank_ctrl
   output logic [SLOT_W-1:0]       issue_slot,
   output logic [PAYLOAD_W-1:0]    issue_data,
 
-  // sweep sequencer and fill write
+  // sweep sequencer, fill write and report hold
   output logic                    lookup_waiting,
+  output logic                    reads_held,
   input  logic                    sweep_busy,
   input  logic                    sweep_step,
   input  logic                    sweep_last,
-  input  logic                    fill_ready
+  input  logic                    fill_ready,
+  input  logic                    reports_waiting
 );
 
   localparam int OPERAND_W       = CTX_W + PAYLOAD_W;
@@ -385,8 +387,9 @@ module tsu_bank_ctrl
   end
 
   // choose the operation for the next cycle
-  // A fill's write comes first, and no read is granted while it is pending. During a sweep the
-  // sequencer decides. Otherwise the head command goes first unless a lookup has waited three cycles.
+  // A fill's write comes first, and no read is granted while it is pending or while ECC reports
+  // wait. During a sweep the sequencer decides. Otherwise the head command goes first unless a
+  // lookup has waited three cycles.
   always_comb begin
     next_op = ISSUE_NONE;
     take_lookup = 1'b0;
@@ -396,7 +399,7 @@ module tsu_bank_ctrl
     else if (fill_stage_c) begin
       next_op = ISSUE_FILL_WRITE;
     end
-    else if (fill_pending) begin
+    else if (fill_pending || reports_waiting) begin
       next_op = ISSUE_NONE;
     end
     else if (sweep_busy_next) begin
@@ -417,14 +420,17 @@ module tsu_bank_ctrl
   assign command_leaving = next_op == ISSUE_PROBE || next_op == ISSUE_SEG_FILL || next_op == ISSUE_FILL_WRITE || sweep_last;
   assign command_starting = next_op == ISSUE_FILL_READ || next_op == ISSUE_SWEEP_START;
 
+  // register the credit and the sequencer's view of the next issue
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_credit <= 1'b0;
       lookup_waiting <= 1'b0;
+      reads_held <= 1'b0;
     end
     else begin
       ack_credit <= command_leaving;
       lookup_waiting <= lookup_ready;
+      reads_held <= reports_waiting;
     end
   end
 

@@ -47,6 +47,9 @@ module tsu_bank_read
   output logic [WAYS-1:0]             clear_ways,
   output logic                        fill_ready,
 
+  // hold on reads while reports wait
+  output logic                        reports_waiting,
+
   // lookup results
   output logic                        rsp_valid,
   output logic [SLOT_W-1:0]           rsp_slot,
@@ -62,8 +65,11 @@ module tsu_bank_read
   output logic [9:0]                  ack_ecc_info
 );
 
-  localparam int TAG_W    = EPN_W + 2 + CTX_W;
-  localparam int ESID_LSB = EPN_W - ESID_W;
+  localparam int TAG_W          = EPN_W + 2 + CTX_W;
+  localparam int ESID_LSB       = EPN_W - ESID_W;
+  localparam int REPORT_DEPTH   = 4;
+  localparam int REPORT_INDEX_W = $clog2(REPORT_DEPTH);
+  localparam int REPORT_COUNT_W = $clog2(REPORT_DEPTH + 1);
 
   // operation fields from stage G to stage C
   // The aux field holds a lookup's VSID or a probe's or sweep's sequence number.
@@ -77,6 +83,20 @@ module tsu_bank_read
     logic [SLOT_W-1:0]       slot;
     logic [VSID_W-1:0]       aux;
   } fields_t;
+
+  // errors of one read still to be reported
+  // A data error can only come from a way whose tag is good, so a read has at most four errors.
+  typedef struct packed {
+    logic [SET_W-1:0] set;
+    logic [WAYS-1:0]  bad_tags;
+    logic [WAYS-1:0]  tag_double;
+    logic             data_error;
+    logic             data_double;
+    logic [WAY_W-1:0] way;
+  } errors_t;
+
+  localparam int ERRORS_W = $bits(errors_t);
+  localparam int STORE_W  = REPORT_DEPTH * ERRORS_W;
 
   // lowest way of a set of ways
   function automatic logic [WAY_W-1:0] first_way(input logic [WAYS-1:0] ways);
@@ -138,6 +158,7 @@ module tsu_bank_read
   logic [EPN_W-1:0]            epn_c;
   logic [WAYS*CHECK_W-1:0]     tag_syndrome;
   logic [WAYS-1:0]             tag_error;
+  logic [WAYS-1:0]             tag_double;
   logic [WAYS-1:0]             live;
   logic [WAYS-1:0]             match;
   logic [WAYS-1:0]             hits_c;
@@ -145,25 +166,20 @@ module tsu_bank_read
   logic                        hit_c;
   logic [WAY_W-1:0]            hit_way;
   logic [WAY_W-1:0]            way_c;
-  logic [WAY_W-1:0]            report_way_c;
-  logic [CHECK_W-1:0]          report_syndrome;
-  logic                        report_c;
-  logic                        report_double_c;
   logic [CODEWORD_W-1:0]       data_selected;
   logic [CHECK_W-1:0]          data_syndrome_c;
   logic                        stage_d_clock;
   logic                        word_d_clock;
   logic [WAYS-1:0]             clear_d;
   logic                        hit_d;
-  logic                        report_d;
+  logic [WAYS-1:0]             bad_tags_d;
+  logic [WAYS-1:0]             tag_double_d;
   logic                        segment_miss_d;
   logic [SET_W-1:0]            set_d;
   logic [1:0]                  psize_d;
   logic [SLOT_W-1:0]           slot_d;
   logic [VSID_W-1:0]           aux_d;
   logic [WAY_W-1:0]            way_d;
-  logic [WAY_W-1:0]            report_way_d;
-  logic                        report_double_d;
   logic [PAYLOAD_W-1:0]        payload_d;
   logic [CHECK_W-1:0]          syndrome_d;
   logic                        data_single;
@@ -175,6 +191,28 @@ module tsu_bank_read
   logic                        ecc_corr_d;
   logic                        ecc_uncorr_d;
   logic [WAYS-1:0]             double_way_d;
+  errors_t                     found_d;
+  logic                        found_any_d;
+  logic [STORE_W-1:0]          report_entries;
+  logic [REPORT_INDEX_W-1:0]   report_read_pointer;
+  logic [REPORT_INDEX_W-1:0]   report_write_pointer;
+  logic [REPORT_COUNT_W-1:0]   report_count;
+  logic [REPORT_COUNT_W-1:0]   report_count_next;
+  logic                        report_push;
+  logic                        report_pop;
+  logic                        report_state_enable;
+  logic                        report_state_clock;
+  logic [WAYS-1:0]             reported_tags;
+  errors_t                     report_head;
+  errors_t                     report_source;
+  logic [WAYS-1:0]             report_bad_tags;
+  logic [WAYS-1:0]             report_tag_double;
+  logic [WAYS-1:0]             report_bit;
+  logic                        report_tag;
+  logic [WAY_W-1:0]            report_way;
+  logic                        report_double;
+  logic                        report_valid;
+  logic                        report_rest_valid;
   logic                        response_clock;
   logic                        info_clock;
   logic                        sequence_clock;
@@ -322,6 +360,7 @@ module tsu_bank_read
 
     assign tag_syndrome[w*CHECK_W +: CHECK_W] = recomputed ^ tag[CODEWORD_W-1:PAYLOAD_W];
     assign tag_error[w] = check_valid[w] && recomputed != tag[CODEWORD_W-1:PAYLOAD_W];
+    assign tag_double[w] = !(^tag_syndrome[w*CHECK_W +: CHECK_W]);
     assign live[w] = check_valid[w] && recomputed == tag[CODEWORD_W-1:PAYLOAD_W];
     assign context_match = mask_c[tag_ctx];
     assign page_match = tag_psize == fields_c.psize && tag_epn[ESID_LSB-1:0] == epn_c[ESID_LSB-1:0];
@@ -342,12 +381,6 @@ module tsu_bank_read
   assign plru_write = hit_c || op_c == ISSUE_FILL_READ;
   assign plru_value = plru_touch(check_plru, way_c);
 
-  // pick one bad tag to report
-  assign report_way_c = first_way(tag_error);
-  assign report_syndrome = tag_syndrome[report_way_c*CHECK_W +: CHECK_W];
-  assign report_c = reads_c && |tag_error;
-  assign report_double_c = !(^report_syndrome);
-
   // select the hit way's data word and take its syndrome
   assign data_selected = data_c[hit_way*CODEWORD_W +: CODEWORD_W];
 
@@ -367,13 +400,13 @@ module tsu_bank_read
       op_d <= ISSUE_NONE;
       clear_d <= '0;
       hit_d <= 1'b0;
-      report_d <= 1'b0;
+      bad_tags_d <= '0;
     end
     else begin
       op_d <= op_c;
       clear_d <= clear_c;
       hit_d <= hit_c;
-      report_d <= report_c;
+      bad_tags_d <= reads_c ? tag_error : '0;
     end
   end
 
@@ -391,8 +424,7 @@ module tsu_bank_read
     slot_d <= fields_c.slot;
     aux_d <= fields_c.aux;
     way_d <= way_c;
-    report_way_d <= report_way_c;
-    report_double_d <= report_double_c;
+    tag_double_d <= tag_double;
   end
 
   tsu_clock_gate u_word_d_gate (
@@ -420,9 +452,93 @@ module tsu_bank_read
   // finish a probe, or a sweep at its last set
   assign done_d = op_d == ISSUE_PROBE || (op_d == ISSUE_SWEEP && set_d == SET_W'(SETS - 1));
 
-  // report a bad tag first, else an error in the hit data word
-  assign ecc_corr_d = report_d ? !report_double_d : hit_d && data_single;
-  assign ecc_uncorr_d = report_d ? report_double_d : hit_d && data_double;
+  // collect the errors of the read in stage D
+  always_comb begin
+    found_d.set = set_d;
+    found_d.bad_tags = bad_tags_d;
+    found_d.tag_double = tag_double_d;
+    found_d.data_error = hit_d && (data_single || data_double);
+    found_d.data_double = data_double;
+    found_d.way = way_d;
+  end
+
+  assign found_any_d = |found_d.bad_tags || found_d.data_error;
+
+  // report from the head entry while errors wait, else from stage D
+  // The head's tags already reported are masked off, so every entry is written only once.
+  assign report_head = report_entries[report_read_pointer*ERRORS_W +: ERRORS_W];
+  assign report_source = reports_waiting ? report_head : found_d;
+  assign report_bad_tags = report_source.bad_tags & ~reported_tags;
+  assign report_tag_double = report_source.tag_double;
+
+  // take the lowest bad tag, then the hit data word
+  assign report_tag = |report_bad_tags;
+  assign report_bit = report_bad_tags & (~report_bad_tags + 1'b1);
+  assign report_way = report_tag ? first_way(report_bad_tags) : report_source.way;
+  assign report_double = report_tag ? report_tag_double[report_way] : report_source.data_double;
+  assign report_valid = report_tag || report_source.data_error;
+  assign ecc_corr_d = report_valid && !report_double;
+  assign ecc_uncorr_d = report_valid && report_double;
+  assign report_rest_valid = |(report_bad_tags & ~report_bit) || (report_source.data_error && report_tag);
+
+  // store a read's errors behind the waiting ones, or its later errors when none wait
+  // The arbiter stops granting reads one cycle after the first push, so four more reads can still
+  // arrive. Four entries hold them, because the first read's own entry has drained by the fourth.
+  assign report_push = reports_waiting ? found_any_d : report_rest_valid;
+  assign report_pop = reports_waiting && !report_rest_valid;
+
+  for (genvar e = 0; e < REPORT_DEPTH; e++) begin : g_report
+    logic    entry_enable;
+    logic    entry_clock;
+    errors_t entry;
+
+    assign entry_enable = report_push && report_write_pointer == REPORT_INDEX_W'(e);
+
+    tsu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= found_d;
+    end
+
+    assign report_entries[e*ERRORS_W +: ERRORS_W] = entry;
+  end
+
+  // advance the store and mark the head's reported tags
+  assign report_count_next = report_count + REPORT_COUNT_W'(report_push) - REPORT_COUNT_W'(report_pop);
+  assign report_state_enable = reset || report_push || reports_waiting;
+
+  tsu_clock_gate u_report_state_gate (
+    .clk       (clk),
+    .enable    (report_state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (report_state_clock)
+  );
+
+  always_ff @(posedge report_state_clock) begin
+    if (reset) begin
+      report_read_pointer <= '0;
+      report_write_pointer <= '0;
+      report_count <= '0;
+      reports_waiting <= 1'b0;
+      reported_tags <= '0;
+    end
+    else begin
+      if (report_pop) begin
+        report_read_pointer <= report_read_pointer + 1'b1;
+      end
+      if (report_push) begin
+        report_write_pointer <= report_write_pointer + 1'b1;
+      end
+      report_count <= report_count_next;
+      reports_waiting <= report_count_next != '0;
+      reported_tags <= report_pop ? '0 : reported_tags | report_bit;
+    end
+  end
 
   // register the bank outputs
   always_ff @(posedge clk) begin
@@ -463,7 +579,7 @@ module tsu_bank_read
   );
 
   always_ff @(posedge info_clock) begin
-    ack_ecc_info <= {set_d, report_d ? report_way_d : way_d, report_d};
+    ack_ecc_info <= {report_source.set, report_way, report_tag};
   end
 
   // record the last invalidation performed in this bank
@@ -478,5 +594,19 @@ module tsu_bank_read
   always_ff @(posedge sequence_clock) begin
     last_cleared <= reset ? '0 : aux_d[SEQ_W-1:0];
   end
+
+  // check that the store never overflows
+  // The check waits for the bank's first reset, because the store's count is unknown before it.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
+      assert (!(report_push && !report_pop && report_count == REPORT_COUNT_W'(REPORT_DEPTH)));
+    end
+  end
+`endif
 
 endmodule

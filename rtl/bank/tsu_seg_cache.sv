@@ -42,14 +42,24 @@ module tsu_seg_cache
   logic [SEG_ENTRIES-1:0]              key_match;
   logic [SEG_ENTRIES-1:0]              clear_match;
   logic [SEG_ENTRIES-1:0]              free;
+  logic [SEG_ENTRIES-1:0]              unkept;
+  logic [SEG_ENTRIES-1:0]              pointed;
+  logic [SEG_ENTRIES-1:0]              victim;
   logic [SEG_ENTRIES-1:0]              target;
+  logic [SEG_ENTRIES-1:0]              written;
   logic                                replace;
   logic [INDEX_W-1:0]                  pointer;
   logic                                valid_clock;
   logic                                pointer_clock;
+  logic                                lookup;
+  logic [SEG_ENTRIES-1:0]              kept;
+  logic [SEG_ENTRIES-1:0]              aged;
+  logic [9:0]                          age_count;
+  logic                                age_wrap;
 
   assign fill = issue_op == ISSUE_SEG_FILL;
   assign clear = issue_op == ISSUE_SWEEP_START;
+  assign lookup = issue_op == ISSUE_LOOKUP;
 
   // compare the key and the sweep's mask with every entry
   always_comb begin
@@ -72,13 +82,19 @@ module tsu_seg_cache
 
   assign hit = |key_match;
 
-  // fill the same segment's entry, else the lowest free entry, else the next in turn
+  // pick a victim from the state flops alone, off the key compare
   assign free = ~valid;
-  assign replace = !hit && !(|free);
-  assign target = hit ? key_match : |free ? free & (~free + 1'b1) : SEG_ENTRIES'(1) << pointer;
+  assign unkept = ~kept;
+  assign pointed = SEG_ENTRIES'(1) << pointer;
+  assign victim = |(pointed & unkept) ? pointed : unkept & (~unkept + 1'b1);
+
+  // fill the same segment's entry, else the lowest free entry, else the victim
+  assign target = hit ? key_match : |free ? free & (~free + 1'b1) : victim;
+  assign replace = !hit && !(|free) && |unkept;
+  assign written = fill ? target : '0;
 
   // update the valid bits on a fill or a sweep start
-  assign valid_next = reset ? '0 : (valid & ~(clear ? clear_match : '0)) | (fill ? target : '0);
+  assign valid_next = reset ? '0 : (valid & ~(clear ? clear_match : '0)) | written;
 
   tsu_clock_gate u_valid_gate (
     .clk       (clk),
@@ -105,6 +121,33 @@ module tsu_seg_cache
     end
     else begin
       pointer <= pointer + 1'b1;
+    end
+  end
+
+  // count the keep period
+  assign age_wrap = &age_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      age_count <= '0;
+    end
+    else begin
+      age_count <= age_count + 1'b1;
+    end
+  end
+
+  // Hold a filled entry until a lookup hits it or the count has wrapped
+  // twice. Other fills would otherwise evict it before the lookup that asked
+  // for it returns. Sweeps leave the kept bit, which is not read while the
+  // entry is invalid.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kept <= '0;
+      aged <= '0;
+    end
+    else begin
+      kept <= (kept & ~(lookup ? key_match : '0) & ~(age_wrap ? aged : '0)) | written;
+      aged <= (age_wrap ? '1 : aged) & ~written;
     end
   end
 

@@ -8,6 +8,7 @@ module tsu_sweep
   input  logic               scan_en,
   input  logic [ISSUE_W-1:0] issue_op,
   input  logic               lookup_waiting,
+  input  logic               reads_held,
   output logic               busy,
   output logic               step,
   output logic               last,
@@ -22,8 +23,8 @@ module tsu_sweep
   assign start = issue_op == ISSUE_SWEEP_START;
   assign advance = issue_op == ISSUE_SWEEP;
 
-  // give every fourth cycle to a waiting lookup
-  assign step = busy && !(phase == 2'd3 && lookup_waiting);
+  // give every fourth cycle to a waiting lookup, and skip the held cycles
+  assign step = busy && !(phase == 2'd3 && lookup_waiting) && !reads_held;
   assign last = step && set == SET_W'(SETS - 1);
 
   // count the cycles and the sets

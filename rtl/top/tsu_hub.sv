@@ -138,6 +138,8 @@ module tsu_hub
   logic [NUM_BANKS-1:0]             req_take;
   logic [NUM_BANKS-1:0]             slot_open;
   logic [SLOT_W-1:0]                open_slot [NUM_BANKS];
+  logic [2:0]                       leave_bank;
+  logic                             leave_open;
   logic [SLOT_W-1:0]                bus_slot;
 
   // return side of the stations
@@ -148,7 +150,6 @@ module tsu_hub
   logic [PAYLOAD_W-1:0]             back_word [NUM_BANKS];
   logic [NUM_BANKS-1:0]             back_hit;
   logic [NUM_BANKS-1:0]             back_credit;
-  logic [LOW_W-1:0]                 low_write [NUM_BANKS];
   logic [NUM_BANKS-1:0]             back_stale;
 
   // invalidation record and scrub
@@ -260,12 +261,15 @@ module tsu_hub
   assign bus_operand = inv_valid ? OPERAND_W'({inv_seq, inv_mask}) : {fill_ctx, fill_data};
 
   // lookup issue
-  // The four slots of a bank share one write path for their bottom bits, so
-  // no lookup enters a bank's slot in a cycle in which that bank returns a hit.
-  assign lookup_ready = ~reset & slot_open[lookup_bank] & ~(back_valid[lookup_bank] & back_hit[lookup_bank]);
+  // A slot whose response leaves in this cycle takes a lookup as well, but
+  // only when its bank has no idle slot, so the slot number waits for the
+  // merge's grant and not for the leave.
+  assign leave_bank = grant_index[INDEX_W-1:SLOT_W];
+  assign leave_open = leave & (leave_bank == lookup_bank);
+  assign lookup_ready = ~reset & (slot_open[lookup_bank] | leave_open);
   assign lookup_issue = lookup_valid & lookup_ready;
   assign req_take = {NUM_BANKS{lookup_issue}} & (NUM_BANKS'(1) << lookup_bank);
-  assign bus_slot = open_slot[lookup_bank];
+  assign bus_slot = slot_open[lookup_bank] ? open_slot[lookup_bank] : grant_index[SLOT_W-1:0];
 
   // per-bank credits and free slots
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -290,9 +294,6 @@ module tsu_hub
     end
 
     assign credit_free[b] = credits != '0;
-
-    // bottom bits for this bank's slots, from the lookup bus or a hit
-    assign low_write[b] = req_take[b] ? lookup_epn[LOW_W-1:0] : back_word[b][LOW_W-1:0];
 
     // find the lowest free slot
     assign idle = ~slot_busy[b*LKP_CREDITS+:LKP_CREDITS];
@@ -553,7 +554,7 @@ module tsu_hub
       record_valid <= lookup_record_valid;
     end
 
-    // bottom bits, the page number's or a hit's
+    // bottom bits, a hit's or the page number's
     tsu_clock_gate u_low_gate (
       .clk       (clk),
       .enable    (take | arrive_hit | pair_reset[B/2]),
@@ -562,7 +563,7 @@ module tsu_hub
     );
 
     always_ff @(posedge low_clk) begin
-      low <= low_write[B];
+      low <= arrive_hit ? back_word[B][LOW_W-1:0] : lookup_epn[LOW_W-1:0];
     end
 
     // result fields
