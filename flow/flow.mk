@@ -11,7 +11,10 @@ BUILD ?= build
 NUM_CORES := 8
 BANK_CORES := 7
 # The top's detailed routing takes twelve, leaving three for the tests.
+# The bank's detailed routing and its routed ECO run before anything else
+# can start, so they take fourteen.
 ROUTE_CORES := 12
+BANK_ROUTE_CORES := 14
 
 FLOW_DIR := $(CURDIR)/flow
 BANK := $(BUILD)/tsu_bank
@@ -25,6 +28,8 @@ ROUTE_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORE
   $(OPENROAD) -exit -no_init -threads $(ROUTE_CORES)
 BANK_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BANK_CORES) \
   $(OPENROAD) -exit -no_init -threads $(BANK_CORES)
+BANK_ROUTE_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(BANK_ROUTE_CORES) \
+  $(OPENROAD) -exit -no_init -threads $(BANK_ROUTE_CORES)
 
 # GDS from the final DEF and the kit's cell layouts, by KLayout. The SRAM
 # abstract has no layout of its own, so its cell stays empty.
@@ -144,7 +149,7 @@ $(BANK)/8_grt.odb: $(BANK)/grt.sum
 $(BANK)/route.sum: $(BANK)/8_grt.odb flow/scripts/detail_route.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/9_route.odb: $(BANK)/route.sum
-	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/9_route.log flow/scripts/detail_route.tcl
+	$(BANK_ENV) $(BANK_ROUTE_STAGE) -log $(BANK)/9_route.log flow/scripts/detail_route.tcl
 
 $(BANK)/9_route.spef: $(BANK)/9_route.odb flow/scripts/extract.tcl
 	DATABASE=$(BANK)/9_route.odb SPEF=$@ $(BANK_ENV) $(BANK_STAGE) -log $(BANK)/extract.log flow/scripts/extract.tcl
@@ -152,7 +157,7 @@ $(BANK)/9_route.spef: $(BANK)/9_route.odb flow/scripts/extract.tcl
 $(BANK)/eco.sum: $(BANK)/9_route.odb $(BANK)/9_route.spef flow/scripts/eco.tcl flow/scripts/port_buffers.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/10_eco.odb: $(BANK)/eco.sum
-	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/10_eco.log flow/scripts/eco.tcl
+	$(BANK_ENV) $(BANK_ROUTE_STAGE) -log $(BANK)/10_eco.log flow/scripts/eco.tcl
 
 $(BANK)/finish.sum: $(BANK)/10_eco.odb flow/scripts/finish.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)
@@ -286,6 +291,32 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/finish.sum
 
 $(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds $(BANK)/tsu_bank.lef
 	$(call stream,tsu_top,$(TOP),$(KIT_LEFS) $(BANK)/tsu_bank.lef,$(KIT_GDS) $(BANK)/final.gds)
+
+# The top's timing views for the chip, two sessions a corner on the
+# hand-off's threads. The first extracts the wires and measures the edge
+# that the SDC's driving cell gives each clock pin, and the second writes
+# the model under that edge without any driving cell. Old views are
+# removed first, so that a failed session leaves none behind.
+TOP_LAYOUT ?= $(TOP)/final.odb
+TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP)/tsu_top_$(corner).lib)
+TOP_VIEWS_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(HANDOFF_THREADS) \
+  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
+define top_view
+	$(TOP_ENV) DATABASE=$(TOP_LAYOUT) CORNERS=$(1) STEP=edges $(TOP_VIEWS_STAGE) -log $(TOP)/views_$(1)_edges.log flow/scripts/top_views.tcl
+	$(TOP_ENV) DATABASE=$(TOP_LAYOUT) CORNERS=$(1) STEP=model $(TOP_VIEWS_STAGE) -log $(TOP)/views_$(1).log flow/scripts/top_views.tcl
+endef
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+$(TOP)/views.sum: $(TOP_LAYOUT) $(filter %.lib,$(BANK_VIEWS)) flow/scripts/top_views.tcl sdc/tsu_top_func.sdc \
+  $(SETUP) flow/scripts/settings.tcl FORCE
+	$(checksum)
+$(TOP_VIEWS) &: $(TOP)/views.sum
+	rm -f $(TOP_VIEWS)
+	$(call top_view,slow)
+	$(call top_view,typical)
+	$(call top_view,fast)
 
 # ---------------------------------------------------------------- checks
 

@@ -15,12 +15,13 @@ CHECK_DIR ?= $(BUILD)/checks
 HANDOFF_THREADS ?= 2
 KIT ?= $(FLOW_HOME)/platforms/asap7
 
-# runs that made the final databases, the bank's views and each sign-off
+# runs that made the final databases, each level's views and each sign-off
 HANDOFF_TOP_RUN ?= R60
 HANDOFF_TOP_SIGNOFF_RUN ?= R60
 HANDOFF_BANK_RUN ?= R55
 HANDOFF_BANK_VIEWS_RUN ?= R55
 HANDOFF_BANK_SIGNOFF_RUN ?= R55
+HANDOFF_TOP_VIEWS_RUN ?= $(HANDOFF_TOP_RUN)
 
 HANDOFF_STA = FLOW_HOME=$(FLOW_HOME) HANDOFF=$(HANDOFF) $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STAGE = $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
@@ -37,6 +38,7 @@ HANDOFF_FILES = \
   tsu_bank.lef=$(BANK)/tsu_bank.lef=$(HANDOFF_BANK_VIEWS_RUN) \
   tsu_top.lef=$(HANDOFF)/tsu_top.lef=$(HANDOFF_TOP_RUN) \
   $(foreach corner,slow typical fast,tsu_bank_$(corner).lib=$(BANK)/tsu_bank_$(corner).lib=$(HANDOFF_BANK_VIEWS_RUN)) \
+  $(foreach corner,slow typical fast,tsu_top_$(corner).lib=$(TOP)/tsu_top_$(corner).lib=$(HANDOFF_TOP_VIEWS_RUN)) \
   tsu_bank.v=$(BANK_SIGNOFF)/layout/final.v=$(HANDOFF_BANK_SIGNOFF_RUN) \
   tsu_top.v=$(TOP_SIGNOFF)/layout/final.v=$(HANDOFF_TOP_SIGNOFF_RUN) \
   $(foreach pair,$(HANDOFF_SPEF_CORNERS),tsu_bank_$(word 1,$(subst :, ,$(pair))).spef=$(BANK_SIGNOFF)/parasitics/$(word 2,$(subst :, ,$(pair))).spef=$(HANDOFF_BANK_SIGNOFF_RUN)) \
@@ -49,19 +51,28 @@ HANDOFF_SESSIONS := $(foreach level,tsu_bank tsu_top,$(foreach corner,slow typic
 
 .PHONY: handoff handoff-check handoff-check-broken budgets-doc
 
-# The hand-off takes the databases that sign-off ran on and rebuilds
-# nothing, so it has no prerequisites in the flow: the manifest script
-# fails if any input of either sign-off run has changed since.
-handoff:
+# The hand-off takes the databases that sign-off ran on. Its only
+# prerequisites are the top's timing views, which make writes from the
+# top's final database after bringing that database up to date. The
+# manifest script fails if any input of either sign-off run has changed
+# since.
+handoff: $(TOP_VIEWS)
 	@mkdir -p $(HANDOFF)/log
 	DATABASE=$(TOP)/final.odb LEF=$(HANDOFF)/log/tsu_top_raw.lef $(HANDOFF_STAGE) -log $(HANDOFF)/log/abstract.log scripts/handoff_abstract.tcl
 	$(PYTHON_EXE) scripts/abstract_cutouts.py $(HANDOFF)/log/tsu_top_raw.lef $(HANDOFF)/tsu_top.lef
 	$(PYTHON_EXE) scripts/handoff.py collect --out $(HANDOFF) --index runs/index.rst --record runs/handoff_manifest.rst \
 	  --signoff $(BANK_SIGNOFF) --signoff $(TOP_SIGNOFF) $(HANDOFF_FILES)
 
+# With the hand-off among the goals, as in the project checks, the
+# read-back waits for it under make -j.
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+handoff-check handoff-check-broken: handoff
+endif
+
 # Each view read back once: the files against the manifest, each abstract
-# against its layout, and each netlist with its SPEF, Liberty and SDC in
-# timing. Every part runs, and the target fails at the end if one failed.
+# against its layout, each netlist with its SPEF, Liberty and SDC in
+# timing, and the top's Liberty against its netlist and abstract. Every
+# part runs, and the target fails at the end if one failed.
 handoff-check:
 	@mkdir -p $(CHECK_DIR)/handoff
 	@failed=""; \
@@ -78,11 +89,17 @@ handoff-check:
 	  status=$$?; grep "^handoff-check" $$log; \
 	  [ $$status = 0 ] && grep -q "^handoff-check $$level $$mode $$corner: PASS$$" $$log || failed="$$failed $$session"; \
 	done; \
+	for corner in slow typical fast; do \
+	  log=$(CHECK_DIR)/handoff/tsu_top_liberty_$$corner.log; \
+	  CORNER=$$corner $(HANDOFF_STA) scripts/handoff_liberty.tcl > $$log 2>&1; \
+	  status=$$?; grep "^handoff-check" $$log; \
+	  [ $$status = 0 ] && grep -q "^handoff-check tsu_top liberty $$corner: PASS$$" $$log || failed="$$failed tsu_top-liberty:$$corner"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: FAILED:$$failed"; exit 1; fi; \
 	echo "handoff-check: every view reads back"
 
-# an abstract, the manifest, a SPEF and a Liberty each broken once, each of
-# which must fail
+# an abstract, the manifest, a SPEF and each level's Liberty broken once,
+# each of which must fail
 handoff-check-broken:
 	FLOW_HOME=$(FLOW_HOME) STA=$(STA) PYTHON_EXE=$(PYTHON_EXE) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  tests/cases/handoff_broken.sh $(HANDOFF) $(CHECK_DIR)/handoff_broken

@@ -144,7 +144,7 @@ def collect(options):
     runs = sorted({row[4] for row in rows})
     text = (f"The hand-off holds the views of both levels from runs {', '.join(runs)}. "
             f"``make handoff`` writes them into {options.out}, where they stay: only this "
-            "manifest is committed. Each file's source is a final database, the bank's views, "
+            "manifest is committed. Each file's source is a final database, the views of either level, "
             "the sign-off run's netlist and parasitics, or the constraints in the repository, "
             "and its commit is the one that its run was made at, as the runs index gives it. "
             "A file that ``make handoff`` wrote itself gives the commit it was written at. "

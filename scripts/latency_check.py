@@ -8,16 +8,20 @@ FIGURE = re.compile(r"^FIGURE ([a-z_]+) ([0-9]+(\.[0-9]+)?)$")
 
 def main():
     if len(sys.argv) < 4:
-        sys.exit("usage: latency_check.py BUILD 'NAME=BOUND ...' WORKLOAD_LOG [MORE_LOGS]")
+        sys.exit("usage: latency_check.py BUILD 'NAME=MOST NAME>=LEAST ...' LOG [MORE_LOGS]")
     build = sys.argv[1]
     logs = sys.argv[3:]
     prefix = "latency-%s:" % build
     faults = []
 
-    # read the bounds
+    # read the bounds, an upper bound as NAME=MOST and a lower one as NAME>=LEAST
     bounds = {}
+    lower = set()
     for item in sys.argv[2].split():
         name, _, value = item.partition("=")
+        if name.endswith(">"):
+            name = name[:-1]
+            lower.add(name)
         try:
             bounds[name] = float(value)
         except ValueError:
@@ -27,6 +31,7 @@ def main():
 
     # collect the figures of each log, which must end in a pass
     worst = {}
+    printed = set()
     for path in logs:
         try:
             lines = open(path, errors="replace").read().splitlines()
@@ -46,15 +51,12 @@ def main():
             if name in seen:
                 faults.append("%s prints %s twice" % (path, name))
             seen[name] = value
+            printed.add(name)
             print("%s %s (%s)" % (prefix, line.strip(), run))
             if name not in bounds:
                 print("%s %s has no bound, not judged" % (prefix, name))
-            elif name not in worst or value > worst[name][0]:
+            elif name not in worst or (value < worst[name][0] if name in lower else value > worst[name][0]):
                 worst[name] = (value, run)
-        if path == logs[0]:
-            for name in bounds:
-                if name not in seen:
-                    faults.append("no FIGURE %s line in %s" % (name, path))
         verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
         if verdicts != ["BENCH PASS"]:
             faults.append("%s has %s in place of one BENCH PASS line" % (path, verdicts or "no verdict"))
@@ -62,11 +64,18 @@ def main():
         if errors:
             faults.append("%s reports %d errors, first: %s" % (path, len(errors), errors[0]))
 
-    # judge the largest value of each figure
+    # judge the worst value of each figure, the largest or for a lower bound the smallest
     for name, bound in bounds.items():
-        if name not in worst:
+        if name not in printed:
+            faults.append("no FIGURE %s line in %s" % (name, ", ".join(logs)))
             continue
         value, run = worst[name]
+        if name in lower:
+            met = value >= bound
+            print("%s %s %g (%s) against the lower bound of %g: %s" % (prefix, name, value, run, bound, "met" if met else "MISSED"))
+            if not met:
+                faults.append("%s is %g, under the bound of %g" % (name, value, bound))
+            continue
         verdict = "met" if value <= bound else "MISSED"
         print("%s %s %g (%s) against the bound of %g: %s" % (prefix, name, value, run, bound, verdict))
         if value > bound:

@@ -75,4 +75,16 @@ rm "$out/liberty/tsu_bank_slow.lib"
 sed 's/pin("cmd_valid")/pin("cmd_valid_spare")/' "$handoff/tsu_bank_slow.lib" > "$out/liberty/tsu_bank_slow.lib"
 expect_failure liberty "port cmd_valid not found" timing tsu_top liberty
 
-echo "handoff-check-broken: the abstract, manifest, parasitics and Liberty cases fail as they should"
+# The top's slow Liberty without the pin fab_cmd_valid, a port of the
+# netlist and the abstract
+folder top_liberty
+rm "$out/top_liberty/tsu_top_slow.lib"
+grep -qF 'pin("fab_cmd_valid")' "$handoff/tsu_top_slow.lib" || fail "the top's slow Liberty has no pin fab_cmd_valid"
+awk '!skip && index($0, "pin(\"fab_cmd_valid\")") { skip = 1; depth = 0 }
+  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next }
+  { print }' "$handoff/tsu_top_slow.lib" > "$out/top_liberty/tsu_top_slow.lib"
+expect_failure top_liberty "port fab_cmd_valid has no pin in the Liberty cell" \
+  env CORNER=slow HANDOFF="$out/top_liberty" FLOW_HOME="$FLOW_HOME" \
+  "$STA" -no_init -no_splash -threads "$HANDOFF_THREADS" -exit scripts/handoff_liberty.tcl
+
+echo "handoff-check-broken: the abstract, manifest, parasitics and both Liberty cases fail as they should"
