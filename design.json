@@ -76,7 +76,8 @@
       "+test=axi_rewrite",
       "+test=sweep_stream",
       "+test=sync_stall",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=rate"
     ]
   },
   "spec": "doc/specification.rst",

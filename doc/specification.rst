@@ -1074,7 +1074,8 @@ named by their plusargs.
      - both resets together at their minimum lengths from a random start
    * - ``+test=ecc``
      - single and double errors injected in tag and data words, counters
-       and log
+       and log; a read that finds a bad tag word and a data error in the
+       hit's word, with both reports counted and the log holding the last
    * - ``+test=axi_rewrite``
      - context rewrites under lookup traffic and fabric invalidations of
        the old context; a lookup of the old context held by its walk while
@@ -1082,9 +1083,11 @@ named by their plusargs.
        fill of the same page under the same tag
    * - ``+test=sweep_stream``
      - a sweep followed by a stream of by-page invalidations; before it,
-       the segment caches' free-entry and round-robin order, the tree PLRU
-       order and the clearing of every way in every set of every bank, and
-       a by-page invalidation queued behind a sweep in a busy bank
+       the segment caches' replacement order with kept entries, the tree
+       PLRU order and the clearing of every way in every set of every bank,
+       a by-page invalidation queued behind a sweep in a busy bank, and 40
+       and then 32 segments of one bank looked up again after each retry,
+       every one of which must finish
    * - ``+test=sync_stall``
      - tlbsync with slow cores and a stalled South response port; the
        ring's stop at 15 owed invalidations for each core, enabled and
@@ -1093,8 +1096,11 @@ named by their plusargs.
        acknowledgment
    * - ``+test=ordering``
      - the counterexamples of the Murphi models as directed cases
+   * - ``+test=rate``
+     - a lookup offered in every cycle, all hits, to the eight banks in
+       turn, to two banks in turn and to one bank
 
-The testbench fails when a bound is missed and prints four figures.
+The testbench fails when a bound is missed and prints seven figures.
 
 .. list-table::
    :header-rows: 1
@@ -1115,6 +1121,15 @@ The testbench fails when a bound is missed and prints four figures.
    * - ``lookup_latency_cycles``
      - longest lookup-hit latency without contention
      - 13
+   * - ``lookup_rate_spread``
+     - lookups taken per cycle, banks in turn
+     - at least 0.995
+   * - ``lookup_rate_two_banks``
+     - lookups taken per cycle, two banks in turn (at most 8/9)
+     - at least 0.885
+   * - ``lookup_rate_one_bank``
+     - lookups taken per cycle, one bank (at most 4/9)
+     - at least 0.444
 
 Two Murphi models check the ordering rules. The message model
 ``tsu_messages`` covers the fabric, the banks, the cores, the walker and a

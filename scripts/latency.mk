@@ -6,8 +6,9 @@ LATENCY_DIR ?= $(BUILD)/latency
 LATENCY_JOBS ?= 3
 LATENCY_MODELS := $(LATENCY_DIR)/cells/cells.v
 
-# bounds of the specification, in cycles of clk
-LATENCY_BOUNDS := inv_latency_cycles=14 lookup_latency_cycles=13 inv_interval_cycles=2 sweep_cycles=300
+# bounds of the specification, in cycles of clk, and the lookup rates' lower bounds
+LATENCY_BOUNDS := inv_latency_cycles=14 lookup_latency_cycles=13 inv_interval_cycles=2 sweep_cycles=300 \
+  lookup_rate_spread>=0.995 lookup_rate_two_banks>=0.885 lookup_rate_one_bank>=0.444
 
 LATENCY_RUN = LATENCY_BOUNDS="$(LATENCY_BOUNDS)" LATENCY_JOBS=$(LATENCY_JOBS) \
   BANK_NETLIST=$(BUILD)/tsu_bank/final.v TOP_NETLIST=$(BUILD)/tsu_top/final.v scripts/latency.sh

@@ -12,7 +12,7 @@ top_netlist=${TOP_NETLIST:-build/tsu_top/final.v}
 bounds=${LATENCY_BOUNDS:?set LATENCY_BOUNDS, for example inv_latency_cycles=14}
 jobs=${LATENCY_JOBS:-3}
 run_seconds=${LATENCY_SECONDS:-1800}
-tests=(workload sweep_stream)
+tests=(workload sweep_stream rate)
 started=$(date +%s)
 
 fail() {
@@ -88,7 +88,7 @@ if ! verilator --binary --timing -j "$jobs" --top-module tsu_tb --timescale 1ns/
 fi
 echo "latency-$build: built in $(( $(date +%s) - start )) s, $(grep -c '%Warning' "$out/build.log" || true) warnings in $out/build.log"
 
-# run the workload and the sweep stream
+# run the workload, the sweep stream and the lookup rates
 logs=()
 for test in "${tests[@]}"; do
   log=$out/$test.log

@@ -11,6 +11,14 @@ package tsu_ref_model_pkg;
   localparam int NBANK    = 8;
   localparam int MAX_RECS = 48;
 
+  // segment cache of a bank, as delivered, and how long a filled entry is kept
+  localparam int SEG_ENTRIES = 24;
+  localparam int KEEP_MIN    = 1024;
+  localparam int KEEP_MAX    = 2048;
+
+  // cycles between a refill or a response at the ports and the bank's own event
+  localparam int SEG_SLACK   = 16;
+
   // fabric opcodes
   localparam logic [3:0] OP_PAGE      = 4'd1;
   localparam logic [3:0] OP_SEGMENT   = 4'd2;
@@ -114,6 +122,17 @@ package tsu_ref_model_pkg;
     longint      accept_t;
     longint      rsp_t;
   } lresult_t;
+
+  // one segment-cache entry as a bank should hold it
+  typedef struct {
+    bit          valid;
+    bit          kept;
+    int          tag;
+    logic [7:0]  lpid;
+    logic [15:0] pid;
+    logic [19:0] esid;
+    longint      fill_t;
+  } segentry_t;
 
   // a page-table entry of the walker's memory
   typedef struct {
@@ -281,6 +300,13 @@ package tsu_ref_model_pkg;
     longint      max_sync_latency;
     bit          trace;
 
+    // segment caches: the entries, the replacement pointer, and whether an expiry
+    // that fell inside the keep window has made the prediction unsure
+    segentry_t   seg_cache[NBANK][SEG_ENTRIES];
+    int          seg_pointer[NBANK];
+    bit          seg_unsure[NBANK];
+    bit          seg_check;
+
     function new();
       now = 0;
       errors = 0;
@@ -333,6 +359,8 @@ package tsu_ref_model_pkg;
       max_sweep_latency = 0;
       max_sync_latency = 0;
       trace = 0;
+      seg_check = 0;
+      seg_reset();
       for (int i = 0; i < NCTX; i++) begin
         ctx_reg[i] = 0;
         ctx_unknown[i] = 0;
@@ -919,6 +947,7 @@ package tsu_ref_model_pkg;
         clear_start(d, c.idx);
         if (d[3:0] != OP_PAGE) begin
           cover_segments(d, c.idx);
+          seg_sweep(d);
         end
         foreach (retired[j]) begin
           int i;
@@ -1327,6 +1356,7 @@ package tsu_ref_model_pkg;
         retries_seen++;
         return;
       end
+      seg_read(l);
       if (status == ST_FAULT) begin
         stat_faults++;
         if (!fault_allowed(l)) begin
@@ -1339,6 +1369,187 @@ package tsu_ref_model_pkg;
       problem = hit_problem(l, d[11:10], d[51:12], d[68:52]);
       if (problem != "") begin
         error($sformatf("lookup ID %0d EA %h of LPID %h PID %h: %s", id, l.ea, l.lpid, l.pid, problem));
+      end
+    endfunction
+
+    // ---------------------------------------------------------------
+    // segment caches
+
+    function int esid_bank(input logic [19:0] esid);
+      return int'(esid[2:0] ^ esid[5:3]);
+    endfunction
+
+    function void seg_reset();
+      for (int b = 0; b < NBANK; b++) begin
+        for (int e = 0; e < SEG_ENTRIES; e++) begin
+          seg_cache[b][e].valid = 0;
+          seg_cache[b][e].kept = 0;
+          seg_cache[b][e].tag = -1;
+          seg_cache[b][e].lpid = 0;
+          seg_cache[b][e].pid = 0;
+          seg_cache[b][e].esid = 0;
+          seg_cache[b][e].fill_t = 0;
+        end
+        seg_pointer[b] = 0;
+        seg_unsure[b] = 0;
+      end
+    endfunction
+
+    // entry of a context tag and ESID, or -1
+    function int seg_find(input int b, input int tag, input logic [19:0] esid);
+      for (int e = 0; e < SEG_ENTRIES; e++) begin
+        if (seg_cache[b][e].valid && seg_cache[b][e].tag == tag && seg_cache[b][e].esid == esid) begin
+          return e;
+        end
+      end
+      return -1;
+    endfunction
+
+    // is an entry kept now: 1 kept, 0 free to replace, -1 inside the keep window's spread
+    function int seg_kept(input int b, input int e);
+      longint age;
+      if (!seg_cache[b][e].kept) begin
+        return 0;
+      end
+      age = now - seg_cache[b][e].fill_t;
+      if (age < KEEP_MIN - SEG_SLACK) begin
+        return 1;
+      end
+      if (age > KEEP_MAX + SEG_SLACK) begin
+        return 0;
+      end
+      return -1;
+    endfunction
+
+    // a segment refill reaches its bank: the same entry, else the lowest invalid one, else
+    // the pointer's entry if not kept, else the lowest entry not kept, else nothing
+    function void seg_fill(input logic [7:0] lpid, input logic [15:0] pid, input logic [19:0] esid);
+      int b;
+      int tag;
+      int e;
+      int kept;
+      tag = entry_of(proc_of(lpid, pid));
+      if (tag < 0) begin
+        return;
+      end
+      b = esid_bank(esid);
+      e = seg_find(b, tag, esid);
+      for (int i = 0; i < SEG_ENTRIES && e < 0; i++) begin
+        if (!seg_cache[b][i].valid) begin
+          e = i;
+        end
+      end
+      if (e < 0) begin
+        kept = seg_kept(b, seg_pointer[b]);
+        if (kept == 0) begin
+          e = seg_pointer[b];
+        end
+        for (int i = 0; i < SEG_ENTRIES && e < 0 && kept >= 0; i++) begin
+          kept = seg_kept(b, i);
+          if (kept == 0) begin
+            e = i;
+          end
+        end
+        if (kept < 0) begin
+          seg_unsure[b] = 1;
+        end
+        if (e >= 0) begin
+          seg_pointer[b] = (seg_pointer[b] + 1) % SEG_ENTRIES;
+        end
+      end
+      if (trace) begin
+        $display("trace cycle %0d: segment fill bank %0d tag %0d ESID %h into entry %0d", now, b, tag, esid, e);
+      end
+      if (e < 0) begin
+        return;
+      end
+      seg_cache[b][e].valid = 1;
+      seg_cache[b][e].kept = 1;
+      seg_cache[b][e].tag = tag;
+      seg_cache[b][e].lpid = lpid;
+      seg_cache[b][e].pid = pid;
+      seg_cache[b][e].esid = esid;
+      seg_cache[b][e].fill_t = now;
+    endfunction
+
+    // a segment walk: its lookup found no entry
+    function void seg_walk(input logic [7:0] lpid, input logic [15:0] pid, input logic [19:0] esid);
+      int b;
+      int e;
+      b = esid_bank(esid);
+      e = seg_find(b, entry_of(proc_of(lpid, pid)), esid);
+      if (seg_check && !seg_unsure[b] && e >= 0) begin
+        error($sformatf("bank %0d: segment walk for LPID %h PID %h ESID %h, which segment-cache entry %0d still holds",
+                        b, lpid, pid, esid, e));
+      end
+    endfunction
+
+    // a lookup found its segment, so the entry is no longer kept
+    function void seg_read(input lookup_t l);
+      int b;
+      int e;
+      b = bank_of(l.ea);
+      e = seg_find(b, entry_of(l.p), l.ea[47:28]);
+      if (e >= 0) begin
+        seg_cache[b][e].kept = 0;
+      end else if (seg_check && !seg_unsure[b] && l.s >= 0 && seg_present[l.p][l.s]) begin
+        error($sformatf("bank %0d: lookup of LPID %h PID %h EA %h found a segment that its segment cache should have replaced",
+                        b, l.lpid, l.pid, l.ea));
+      end
+    endfunction
+
+    // a sweep first clears the entries of its context tags, and of its ESID for a segment invalidation
+    function void seg_sweep(input logic [127:0] d);
+      for (int b = 0; b < NBANK; b++) begin
+        for (int e = 0; e < SEG_ENTRIES; e++) begin
+          if (seg_cache[b][e].valid && seg_cache[b][e].lpid == d[19:12]
+              && (d[3:0] == OP_PARTITION || seg_cache[b][e].pid == d[35:20])
+              && (d[3:0] != OP_SEGMENT || seg_cache[b][e].esid == d[85:66])) begin
+            seg_cache[b][e].valid = 0;
+          end
+        end
+      end
+    endfunction
+
+    // a context rewrite's sweep clears its tag
+    function void seg_clear_tag(input int tag);
+      for (int b = 0; b < NBANK; b++) begin
+        for (int e = 0; e < SEG_ENTRIES; e++) begin
+          if (seg_cache[b][e].tag == tag) begin
+            seg_cache[b][e].valid = 0;
+          end
+        end
+      end
+    endfunction
+
+    // segment-cache entries of a bank that hold a context tag and ESID, for a message
+    function bit seg_holds(input int p, input int s);
+      return seg_find(esid_bank(seg_esid[p][s]), entry_of(p), seg_esid[p][s]) >= 0;
+    endfunction
+
+    // ---------------------------------------------------------------
+    // ECC reports
+
+    // one report as its bank sends it: counted, and the last one logged
+    function void ecc_report(input int b, input int set, input int way, input bit tag, input bit uncorrectable);
+      if (uncorrectable) begin
+        ecc_uncorr_expect++;
+      end else begin
+        ecc_corr_expect++;
+      end
+      ecc_log_expect = {17'd0, 7'(set), 2'(way), 3'(b), tag, uncorrectable, 1'b1};
+    endfunction
+
+    // the reports of one read: its bad tag words in way order, then the hit's data word;
+    // an error is 0 for none, 1 single or 2 double
+    function void ecc_read(input int b, input int set, input int tag_error[4], input int hit_way, input int data_error);
+      for (int w = 0; w < 4; w++) begin
+        if (tag_error[w] != 0) begin
+          ecc_report(b, set, w, 1, tag_error[w] == 2);
+        end
+      end
+      if (hit_way >= 0 && data_error != 0) begin
+        ecc_report(b, set, hit_way, 0, data_error == 2);
       end
     endfunction
 
@@ -1515,6 +1726,9 @@ package tsu_ref_model_pkg;
         i = int'(a[6:2]);
         old_p = ctx_proc(ctx_reg[i]);
         new_p = ctx_proc(pend_new);
+        if (ctx_reg[i][31]) begin
+          seg_clear_tag(i);
+        end
         finish_context(i, pend_new);
 
         // the rewrite's sweep cleared the old context, and the new one starts empty
@@ -1711,6 +1925,7 @@ package tsu_ref_model_pkg;
       ecc_corr_expect = 0;
       ecc_uncorr_expect = 0;
       ecc_log_expect = 0;
+      seg_reset();
     endfunction
 
     function void report();

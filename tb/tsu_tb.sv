@@ -1177,6 +1177,7 @@ module tsu_tb;
       "sweep_stream": test_sweep_stream();
       "sync_stall": test_sync_stall();
       "ordering": test_ordering();
+      "rate": test_rate();
       default: scoreboard.error($sformatf("unknown test %s", test));
     endcase
 

@@ -143,9 +143,8 @@
   // ---------------------------------------------------------------
   // directed checks of replacement, walk control and ring flow control
 
-  // segment-cache entries of a bank, as the design sets SEG_ENTRIES, the process whose entries
-  // a process invalidation frees, the replacements to make and the first process of the page array
-  localparam int SEG_ENTRIES  = 24;
+  // the process whose entries a process invalidation frees, the replacements to make and the
+  // first process of the page array
   localparam int SEG_FREED    = 5;
   localparam int SEG_REPLACED = 3;
   localparam int ARRAY_FIRST  = SEG_ENTRIES + 1 + SEG_REPLACED;
@@ -214,11 +213,13 @@
 
   // fill every segment-cache entry of every bank and free the entry of one process with a
   // process invalidation: the sweep clears that entry alone, and the next fill takes it; the
-  // refills of the freed process and of a few new ones then replace entries in round-robin
-  // order, so each stays and exactly as many of the others are gone
+  // refills of the freed process and of a few new ones then replace entries that lookups have
+  // read, in pointer order, so each stays and exactly as many of the others are gone; the
+  // model's segment caches predict every walk and hit on the way
   task automatic check_segment_replacement();
     int mark[ARRAY_FIRST];
 
+    scoreboard.seg_check = 1;
     batch.delete();
     for (int b = 0; b < NBANK; b++) begin
       for (int q = 0; q < SEG_ENTRIES; q++) begin
@@ -252,7 +253,240 @@
       mark[q] = q > SEG_ENTRIES || q == SEG_FREED ? 1 : 0;
     end
     segments_kept(mark, SEG_REPLACED + 1, "replacements");
-    progress($sformatf("segment cache filled a free entry first and replaced round robin in every bank"));
+    progress("segment cache filled a free entry first and then replaced read entries in pointer order in every bank");
+  endtask
+
+  // banks of the keep checks
+  int keep_banks[2] = '{2, 6};
+
+  // a lookup of one process's segment in each keep bank, answered before this returns
+  task automatic keep_lookups(input int q);
+    batch.delete();
+    foreach (keep_banks[i]) begin
+      batch_add(q, scoreboard.hole_ea(q, seg_in_bank(q, keep_banks[i])));
+    end
+    batch_run(2000);
+  endtask
+
+  // a process's segment in each keep bank was walked since a time, or was not
+  function automatic void expect_walked(input int q, input longint t0, input bit walked, input string what);
+    foreach (keep_banks[i]) begin
+      if (segment_walked_since(q, seg_in_bank(q, keep_banks[i]), t0) != walked) begin
+        scoreboard.error($sformatf("bank %0d, %s: the segment of process %0d %s", keep_banks[i], what, q, walk_verdict(walked)));
+      end
+    end
+  endfunction
+
+  // what a segment did against what it should have done
+  function automatic string walk_verdict(input bit walked);
+    if (walked) begin
+      return "hit, expected a segment walk";
+    end
+    return "walked, expected a hit";
+  endfunction
+
+  // with every entry kept a fill installs nothing; a hit frees its entry, which the next fill
+  // takes though the pointer names a kept one; once the keep has expired, the pointer's entry
+  // is replaced
+  task automatic check_segment_keeping();
+    longint t0;
+    int     victim[2];
+    bit     held[2][SEG_ENTRIES + 2];
+
+    // let every keep expire, then clear every entry
+    quiesce();
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 4;
+    cycles(KEEP_MAX + 100);
+    for (int q = 0; q < 5; q++) begin
+      inv_partition(q);
+    end
+    wait_fabric(5000);
+
+    // fill every entry of the keep banks; no lookup has found them yet, so all are kept
+    batch.delete();
+    foreach (keep_banks[i]) begin
+      for (int q = 0; q < SEG_ENTRIES; q++) begin
+        batch_add(q, scoreboard.hole_ea(q, seg_in_bank(q, keep_banks[i])));
+      end
+    end
+    batch_run(3000);
+    foreach (batch[i]) begin
+      if (batch_status(i) != ST_RETRY) begin
+        scoreboard.error($sformatf("segment lookup %0d after a partition invalidation answered %0d, expected retry", i, batch_status(i)));
+      end
+    end
+    progress($sformatf("%0d kept segment-cache entries in banks %0d and %0d", SEG_ENTRIES, keep_banks[0], keep_banks[1]));
+
+    // every entry kept: the fill installs nothing, so the repeat walks again
+    keep_lookups(SEG_ENTRIES);
+    t0 = cycle;
+    keep_lookups(SEG_ENTRIES);
+    expect_walked(SEG_ENTRIES, t0, 1, "every entry kept");
+    progress("a fill with every entry kept installed nothing");
+
+    // a hit frees the entry of process 10; the next fill takes it, as every other entry is kept
+    t0 = cycle;
+    keep_lookups(10);
+    keep_lookups(SEG_ENTRIES);
+    keep_lookups(SEG_ENTRIES);
+    keep_lookups(0);
+    expect_walked(10, t0, 0, "hit before the fill");
+    expect_walked(0, t0, 0, "kept entry");
+    t0 = cycle;
+    keep_lookups(10);
+    expect_walked(10, t0, 1, "entry freed by a hit");
+    progress("a fill took the one entry that a hit had freed");
+
+    // after the keep window the pointer's entry goes; look every segment up again with the
+    // refills held, so each lookup reads the cache as that fill left it
+    cycles(KEEP_MAX + 100);
+    foreach (keep_banks[i]) begin
+      victim[i] = scoreboard.ctx_proc(scoreboard.ctx_reg[scoreboard.seg_cache[keep_banks[i]][scoreboard.seg_pointer[keep_banks[i]]].tag]);
+    end
+    keep_lookups(SEG_ENTRIES + 1);
+    t0 = cycle;
+    u_walker.hold_segments = 1;
+    batch.delete();
+    foreach (keep_banks[i]) begin
+      for (int q = 0; q <= SEG_ENTRIES + 1; q++) begin
+        held[i][q] = scoreboard.seg_holds(q, seg_in_bank(q, keep_banks[i]));
+        batch_add(q, scoreboard.hole_ea(q, seg_in_bank(q, keep_banks[i])));
+      end
+    end
+    batch_send();
+    wait_held_only(3000);
+    foreach (keep_banks[i]) begin
+      if (held[i][victim[i]] || !held[i][SEG_ENTRIES + 1]) begin
+        scoreboard.error($sformatf("bank %0d: the model did not replace the pointer's entry (process %0d) after the keep expired",
+                                   keep_banks[i], victim[i]));
+      end
+      for (int q = 0; q <= SEG_ENTRIES + 1; q++) begin
+        if (segment_walked_since(q, seg_in_bank(q, keep_banks[i]), t0) == held[i][q]) begin
+          scoreboard.error($sformatf("bank %0d, after the keep expired: the segment of process %0d %s", keep_banks[i], q,
+                                     walk_verdict(!held[i][q])));
+        end
+      end
+    end
+    u_walker.hold_segments = 0;
+    batch_wait(3000);
+    progress($sformatf("after the keep expired the pointer's entries went: process %0d in bank %0d, %0d in bank %0d",
+                       victim[0], keep_banks[0], victim[1], keep_banks[1]));
+    foreach (keep_banks[i]) begin
+      if (scoreboard.seg_unsure[keep_banks[i]]) begin
+        scoreboard.error($sformatf("bank %0d: a fill met an entry inside its keep window, so the segment cache was not predicted", keep_banks[i]));
+      end
+    end
+    scoreboard.seg_check = 0;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 30;
+    progress("an expired entry under the pointer was replaced");
+  endtask
+
+  // the processes whose segments are moved into one bank
+  localparam int CROWD_FIRST = 16;
+
+  // move a process's first segments into one bank, each with a new ESID, VSID and 4 KB pages
+  function automatic void segments_into_bank(input int p, input int count, input int bank);
+    logic [19:0] esid;
+    bit          clash;
+    for (int s = 0; s < count; s++) begin
+      do begin
+        esid = 20'($urandom);
+        esid[2:0] = esid[5:3] ^ 3'(bank);
+        clash = 0;
+        for (int t = 0; t < NSEG; t++) begin
+          if (scoreboard.seg_esid[p][t] == esid) begin
+            clash = 1;
+          end
+        end
+      end while (clash);
+      scoreboard.seg_esid[p][s] = esid;
+      scoreboard.os_remap_segment(p, s, 2'd0);
+    end
+  endfunction
+
+  // lookups of many segments of one bank, each sent again as soon as its retry is taken; the
+  // kept entries let every one end, however many segments the bank fills meanwhile
+  task automatic segment_progress(input int procs, input int per_proc, input int bank, input int latency_min,
+                                  input int latency_max, input int timeout);
+    logic [95:0] sent[64];
+    int          retries[64];
+    bit          ended[64];
+    int          count;
+    int          done;
+    int          most;
+    int          q;
+    int          s;
+    int          k;
+    int          n;
+    string       what;
+
+    count = procs * per_proc;
+    what = $sformatf("%0d segments of bank %0d, walks of %0d to %0d cycles", count, bank, latency_min, latency_max);
+    u_walker.latency_min = latency_min;
+    u_walker.latency_max = latency_max;
+    for (int i = 0; i < procs; i++) begin
+      segments_into_bank(CROWD_FIRST + i, per_proc, bank);
+    end
+
+    // all lookups back to back
+    for (int i = 0; i < count; i++) begin
+      q = CROWD_FIRST + i / per_proc;
+      s = i % per_proc;
+      k = mapped_slot(q, s);
+      sent[i] = {16'd0, scoreboard.slot_ea(q, s, k < 0 ? 0 : k), scoreboard.proc_pid[q], scoreboard.proc_lpid[q], 8'(i)};
+      scoreboard.lres[i].seen = 0;
+      retries[i] = 0;
+      ended[i] = 0;
+      lkp_tx.push_back(sent[i]);
+    end
+
+    // repeat each retry at once
+    done = 0;
+    n = 0;
+    while (done < count && n < timeout) begin
+      @(posedge clk);
+      n++;
+      for (int i = 0; i < count; i++) begin
+        if (!ended[i] && scoreboard.lres[i].seen && !scoreboard.lkp[i].busy && !id_queued(i)) begin
+          if (scoreboard.lres[i].status == ST_RETRY) begin
+            retries[i]++;
+            scoreboard.lres[i].seen = 0;
+            lkp_tx.push_back(sent[i]);
+          end else begin
+            ended[i] = 1;
+            done++;
+          end
+        end
+      end
+      if (n % 10000 == 0) begin
+        progress($sformatf("%s: %0d of %0d lookups ended after %0d cycles", what, done, count, n));
+      end
+    end
+    most = 0;
+    for (int i = 0; i < count; i++) begin
+      if (retries[i] > most) begin
+        most = retries[i];
+      end
+    end
+    if (done < count) begin
+      scoreboard.error($sformatf("%s: %0d of %0d lookups still answered retry after %0d cycles, with up to %0d retries each",
+                                 what, count - done, count, timeout, most));
+    end else begin
+      progress($sformatf("%s: every lookup ended within %0d cycles, after %0d retries at most", what, n, most));
+    end
+    wait_lookups(5000);
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 30;
+  endtask
+
+  task automatic check_segment_progress();
+    quiesce();
+    segment_progress(8, 5, 3, 4, 4, 30000);
+    segment_progress(8, 4, 3, 4, 4, 30000);
+    segment_progress(8, 5, 3, 1, 60, 30000);
+    segment_progress(8, 4, 3, 1, 60, 30000);
   endtask
 
   // a lookup address of a page of a segment's page array
@@ -994,6 +1228,98 @@
   // ---------------------------------------------------------------
   // ECC errors injected into fills
 
+  // the page array of a process's segment in bank 4, and its sets with several errors
+  localparam int ECC_BANK    = 4;
+  localparam int ECC_PROC    = 7;
+  localparam int ECC_SETS[4] = '{7, 9, 11, 13};
+
+  // install a page while ECC_INJECT holds a value: the lookup walks, and its refill answers it
+  task automatic ecc_install(input int p, input logic [47:0] ea, input logic [31:0] inject);
+    int     tries;
+    longint latency;
+    write_reg(A_ECC_INJECT, inject);
+    lookup_until_hit(p, ea, 190, 1, tries, latency);
+    write_reg(A_ECC_INJECT, 32'd0);
+  endtask
+
+  // look a page up once, predict its read's reports, and read the counters and the log
+  task automatic ecc_lookup(input int p, input logic [47:0] ea, input int tag_error[4], input int hit_way,
+                            input int data_error, input string what);
+    logic [1:0]  status;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] log;
+    longint      latency;
+    longint      walks;
+    walks = u_walker.launched;
+    lookup_once(scoreboard.proc_lpid[p], scoreboard.proc_pid[p], ea, 191, status, latency);
+    if (status != ST_HIT) begin
+      scoreboard.error($sformatf("%s: lookup answered %0d, expected a hit", what, status));
+    end
+    if ((data_error == 2 || hit_way < 0) != (u_walker.launched != walks)) begin
+      scoreboard.error($sformatf("%s: the lookup %s", what, walk_verdict(data_error == 2 || hit_way < 0)));
+    end
+    scoreboard.ecc_read(ECC_BANK, set_of(ea, 2'd0), tag_error, hit_way, data_error);
+    cycles(10);
+    axi_read(A_ECC_CORR, 1, corrected);
+    axi_read(A_ECC_UNCORR, 1, uncorrectable);
+    axi_read(A_ECC_LOG, 1, log);
+    progress($sformatf("%s: ECC_CORRECTED %0d (expected %0d), ECC_UNCORRECTABLE %0d (expected %0d), ECC_LOG %h (expected %h)",
+                       what, corrected, scoreboard.ecc_corr_expect, uncorrectable, scoreboard.ecc_uncorr_expect,
+                       log, scoreboard.ecc_log_expect));
+  endtask
+
+  // reads that find more than one error report each of them: a bad tag word beside a hit
+  // with a single or a double data error, and bad tag words found by successive reads
+  task automatic check_ecc_reads();
+    int          p;
+    int          s;
+    logic [1:0]  status;
+    longint      latency;
+    int          none[4];
+    int          way1_single[4];
+    int          way1_double[4];
+    int          way0_single[4];
+
+    none = '{0, 0, 0, 0};
+    way1_single = '{0, 1, 0, 0};
+    way1_double = '{0, 2, 0, 0};
+    way0_single = '{1, 0, 0, 0};
+    p = ECC_PROC;
+    s = seg_in_bank(p, ECC_BANK);
+    scoreboard.os_remap_segment_array(p, s);
+
+    // bring the segment in with lookups of an unmapped page, which fill no way
+    lookup_once(scoreboard.proc_lpid[p], scoreboard.proc_pid[p], scoreboard.hole_ea(p, s), 191, status, latency);
+    lookup_once(scoreboard.proc_lpid[p], scoreboard.proc_pid[p], scoreboard.hole_ea(p, s), 191, status, latency);
+
+    // a single data error in way 0 and a bad tag word in way 1
+    ecc_install(p, array_ea(p, s, 7, 0), 32'h0000_0001);
+    ecc_install(p, array_ea(p, s, 7, 1), 32'h0000_0011);
+    ecc_lookup(p, array_ea(p, s, 7, 0), way1_single, 0, 1, "set 7, single data error and a bad tag word");
+    ecc_lookup(p, array_ea(p, s, 7, 1), none, -1, 0, "set 7, the page of the bad tag word walks again");
+    ecc_lookup(p, array_ea(p, s, 7, 0), none, 0, 1, "set 7, the single data error stays stored");
+
+    // a double data error in way 0 and a bad tag word in way 1: the lookup also walks
+    ecc_install(p, array_ea(p, s, 9, 0), 32'h0000_0002);
+    ecc_install(p, array_ea(p, s, 9, 1), 32'h0000_0011);
+    ecc_lookup(p, array_ea(p, s, 9, 0), way1_single, 0, 2, "set 9, double data error and a bad tag word");
+
+    // a single data error in way 0 and a double error in the tag word of way 1
+    ecc_install(p, array_ea(p, s, 11, 0), 32'h0000_0001);
+    ecc_install(p, array_ea(p, s, 11, 1), 32'h0000_0012);
+    ecc_lookup(p, array_ea(p, s, 11, 0), way1_double, 0, 1, "set 11, single data error and a double tag error");
+
+    // bad tag words installed one after another: each install's lookup reads and clears the
+    // one before, so a set never holds two, and every one of them is counted
+    ecc_install(p, array_ea(p, s, 13, 0), 32'h0000_0011);
+    scoreboard.ecc_read(ECC_BANK, 13, way0_single, -1, 0);
+    ecc_install(p, array_ea(p, s, 13, 1), 32'h0000_0011);
+    scoreboard.ecc_read(ECC_BANK, 13, way0_single, -1, 0);
+    ecc_install(p, array_ea(p, s, 13, 2), 32'h0000_0011);
+    ecc_lookup(p, array_ea(p, s, 13, 3), way0_single, -1, 0, "set 13, three bad tag words in turn");
+  endtask
+
   task automatic test_ecc();
     int          p;
     int          s;
@@ -1018,6 +1344,10 @@
     scoreboard.ecc_exact = 1;
     u_walker.latency_min = 4;
     u_walker.latency_max = 12;
+    check_ecc_reads();
+    foreach (ECC_SETS[i]) begin
+      used_set[ECC_BANK][ECC_SETS[i]] = 1;
+    end
 
     // one error of each kind in every bank, each in a set of its own so the fill takes way 0
     for (int b = 0; b < NBANK; b++) begin
@@ -1050,12 +1380,8 @@
         lookup_until_hit(p, ea, 200 + kind_index, 4, tries, latency);
         write_reg(A_ECC_INJECT, 32'd0);
         lookup_until_hit(p, ea, 210 + kind_index, 4, tries, latency);
-        if (kind % 2 == 0) begin
-          scoreboard.ecc_corr_expect++;
-        end else begin
-          scoreboard.ecc_uncorr_expect++;
-        end
         info = {7'(set_of(ea, scoreboard.seg_psize[p][s])), 2'd0, kind >= 2};
+        scoreboard.ecc_report(b, info[9:3], 0, kind >= 2, kind % 2 == 1);
         cycles(10);
 
         // the log holds bank, way 0 of a fresh set, set and word
@@ -1065,14 +1391,14 @@
           scoreboard.error($sformatf("ECC_LOG %h after a %s %s error in bank %0d set %0d", data,
                                      kind % 2 == 0 ? "single" : "double", kind >= 2 ? "tag" : "data", b, info[9:3]));
         end
-        scoreboard.ecc_log_expect = data;
+        axi_read(A_ECC_LOG, 1, data);
         axi_read(A_ECC_CORR, 1, data);
         axi_read(A_ECC_UNCORR, 1, data);
 
         // the translation is whole again; a single data error stays stored and is corrected again
         lookup_until_hit(p, ea, 220 + kind_index, 1, tries, latency);
         if (kind == 0) begin
-          scoreboard.ecc_corr_expect++;
+          scoreboard.ecc_report(b, info[9:3], 0, 0, 0);
         end
         axi_read(A_ECC_CORR, 1, data);
         axi_read(A_ECC_UNCORR, 1, data);
@@ -1492,9 +1818,10 @@
     longint stall_before;
     longint idx;
 
-    limit_cycles = 100000;
+    limit_cycles = 250000;
     boot(32);
     check_segment_replacement();
+    check_segment_keeping();
     check_page_replacement();
     check_probe_behind_sweep();
     lkp_procs.delete();
@@ -1539,6 +1866,7 @@
                          round, scoreboard.fab_rsp_time[idx] - scoreboard.fab_acc_time[idx], fab_stall_cycles - stall_before));
     end
     check_sweep_bound();
+    check_segment_progress();
     finish_run();
     check_banks();
     $display("FIGURE sweep_cycles %0d", scoreboard.max_sweep_latency);
@@ -1987,5 +2315,110 @@
     lkp_unknown_pct = 2;
     lkp_gen_on = 1;
     cycles(500);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // lookup rate at the South port
+
+  // least rates: one lookup a cycle over the banks, and four in nine cycles into a bank,
+  // which two banks taking turns can at most double
+  localparam real RATE_SPREAD = 0.995;
+  localparam real RATE_TWO    = 0.885;
+  localparam real RATE_ONE    = 0.444;
+
+  // four translations of the process in every bank
+  logic [47:0] rate_ea[NBANK][4];
+
+  // offer a lookup in every cycle, to the banks in turn, and count those taken per cycle from
+  // the first to the last
+  task automatic rate_stream(input int p, input int banks[$], input int count, output real rate);
+    longint base;
+    longint hits;
+    longint first_t;
+    longint last_t;
+    int     b;
+    base = lkp_accepted;
+    hits = scoreboard.stat_hits;
+    for (int n = 0; n < count; n++) begin
+      b = banks[n % banks.size()];
+      lkp_tx.push_back({16'd0, rate_ea[b][(n / banks.size()) % 4], scoreboard.proc_pid[p], scoreboard.proc_lpid[p], 8'(n % 256)});
+    end
+    while (lkp_accepted == base) begin
+      @(posedge clk);
+    end
+    first_t = scoreboard.lres[0].accept_t;
+    while (lkp_accepted < base + count) begin
+      @(posedge clk);
+    end
+    last_t = scoreboard.lres[(count - 1) % 256].accept_t;
+    wait_lookups(3000);
+    rate = real'(count) / real'(last_t - first_t + 1);
+    if (scoreboard.stat_hits - hits != count) begin
+      scoreboard.error($sformatf("%0d of %0d lookups of installed translations hit", scoreboard.stat_hits - hits, count));
+    end
+  endtask
+
+  task automatic test_rate();
+    int     p;
+    int     s;
+    int     k;
+    int     tries;
+    longint latency;
+    int     banks[$];
+    real    spread;
+    real    two;
+    real    one;
+
+    limit_cycles = 30000;
+    p = 0;
+    scoreboard.proc_lpid[p] = 8'h31;
+    scoreboard.proc_pid[p] = 16'h3131;
+    boot(1);
+
+    // install four 4 KB translations in every bank, each by a walk of its own
+    for (int b = 0; b < NBANK; b++) begin
+      s = seg_in_bank(p, b);
+      scoreboard.os_remap_segment(p, s, 2'd0);
+      k = -1;
+      for (int j = 0; j < 4; j++) begin
+        k = mapped_slot_after(p, s, k);
+        if (k < 0) begin
+          scoreboard.error($sformatf("bank %0d: process %0d has fewer than four mapped pages", b, p));
+          k = 0;
+        end
+        rate_ea[b][j] = scoreboard.slot_ea(p, s, k);
+        lookup_until_hit(p, rate_ea[b][j], 250, 4, tries, latency);
+      end
+    end
+    cycles(20);
+    progress("four translations installed in every bank");
+
+    // the banks in turn, two banks taking turns, and one bank
+    for (int b = 0; b < NBANK; b++) begin
+      banks.push_back(b);
+    end
+    rate_stream(p, banks, 2400, spread);
+    $display("rate: spread %0.3f lookups a cycle", spread);
+    $display("FIGURE lookup_rate_spread %0.3f", spread);
+    cycles(20);
+    banks = '{0, 1};
+    rate_stream(p, banks, 800, two);
+    $display("rate: two banks %0.3f lookups a cycle", two);
+    $display("FIGURE lookup_rate_two_banks %0.3f", two);
+    cycles(20);
+    banks = '{5};
+    rate_stream(p, banks, 800, one);
+    $display("rate: one bank %0.3f lookups a cycle", one);
+    $display("FIGURE lookup_rate_one_bank %0.3f", one);
+    if (spread < RATE_SPREAD) begin
+      scoreboard.error($sformatf("lookups over the banks taken at %0.3f a cycle, under %0.3f", spread, RATE_SPREAD));
+    end
+    if (two < RATE_TWO) begin
+      scoreboard.error($sformatf("lookups to two banks in turn taken at %0.3f a cycle, under %0.3f", two, RATE_TWO));
+    end
+    if (one < RATE_ONE) begin
+      scoreboard.error($sformatf("lookups to one bank taken at %0.3f a cycle, under %0.3f", one, RATE_ONE));
+    end
     finish_run();
   endtask

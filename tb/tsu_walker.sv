@@ -37,6 +37,7 @@ module tsu_walker (
   logic [127:0] extra[$];
   bit           in_flight[16];
   bit           kind_of[16];
+  logic [63:0]  walk_of[16];
   bit           sending_extra;
   longint       launched;
   longint       held_seen;
@@ -61,6 +62,7 @@ module tsu_walker (
     for (int i = 0; i < 16; i++) begin
       in_flight[i] = 0;
       kind_of[i] = 0;
+      walk_of[i] = 0;
     end
     walk_req_ready = 0;
     walk_fill_valid = 0;
@@ -120,6 +122,10 @@ module tsu_walker (
           scoreboard.drops_sent++;
         end else begin
           in_flight[walk_fill_data[3:0]] = 0;
+          if (walk_fill_data[4] && !walk_fill_data[5] && walk_fill_data[7:6] != 2'd3) begin
+            scoreboard.seg_fill(walk_of[walk_fill_data[3:0]][12:5], walk_of[walk_fill_data[3:0]][28:13],
+                                walk_of[walk_fill_data[3:0]][48:29]);
+          end
         end
         sending_extra = 0;
         walk_fill_valid <= 1'b0;
@@ -132,6 +138,7 @@ module tsu_walker (
         end
         in_flight[walk_req_data[3:0]] = 1;
         kind_of[walk_req_data[3:0]] = walk_req_data[4];
+        walk_of[walk_req_data[3:0]] = walk_req_data;
         w.fill = scoreboard.walk(walk_req_data);
         if (random_reserved) begin
           w.fill[127:65] = {$urandom, $urandom};
@@ -152,6 +159,7 @@ module tsu_walker (
         end
         if (walk_req_data[4]) begin
           segment_walk_t[walk_req_data[48:5]] = scoreboard.now;
+          scoreboard.seg_walk(walk_req_data[12:5], walk_req_data[28:13], walk_req_data[48:29]);
         end
       end
 

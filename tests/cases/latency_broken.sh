@@ -29,5 +29,6 @@ done <<'CASES'
 over_bound|inv_latency_cycles is 15, over the bound of 14
 missing|no FIGURE lookup_latency_cycles line in tests/cases/latency_missing.log
 unparsed|unparsed line tests/cases/latency_unparsed.log:
+rate_under|lookup_rate_one_bank is 0.334, under the bound of 0.444
 CASES
 echo "latency-broken: every case log fails the check for its own reason, as it should"
