@@ -234,7 +234,10 @@
     end
     progress($sformatf("%0d segment-cache entries filled in every bank", SEG_ENTRIES));
 
-    // free one entry in every bank and fill it
+    // read every entry once so that none is kept, which lets the replacement pointer move
+    batch_run(8000);
+
+    // free one entry in every bank and fill it; the fill takes the free entry and leaves the pointer
     inv_process(SEG_FREED);
     wait_fabric(2000);
     batch.delete();
@@ -1320,6 +1323,80 @@
     ecc_lookup(p, array_ea(p, s, 13, 3), way0_single, -1, 0, "set 13, three bad tag words in turn");
   endtask
 
+  // sets of bank 0 that each hold a single data error in way 0 and a bad tag word in way 3
+  localparam int STORE_BANK    = 0;
+  localparam int STORE_SETS[8] = '{40, 42, 44, 46, 48, 50, 52, 54};
+
+  // reads in a row that each find two errors: each read reports way 3's tag word at once and
+  // its data error from the report store, and the counters and the log are exact
+  task automatic check_ecc_store();
+    int          p;
+    int          s;
+    int          tries;
+    longint      latency;
+    longint      walks;
+    logic [1:0]  status;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] log;
+    int          way3_single[4];
+
+    way3_single = '{0, 0, 0, 1};
+    p = ECC_PROC;
+    s = seg_in_bank(p, STORE_BANK);
+    if (bank_of({scoreboard.seg_esid[p][s], 28'd0}) != STORE_BANK) begin
+      scoreboard.error($sformatf("process %0d has no segment in bank %0d", p, STORE_BANK));
+      return;
+    end
+    scoreboard.os_remap_segment_array(p, s);
+    lookup_once(scoreboard.proc_lpid[p], scoreboard.proc_pid[p], scoreboard.hole_ea(p, s), 191, status, latency);
+    lookup_once(scoreboard.proc_lpid[p], scoreboard.proc_pid[p], scoreboard.hole_ea(p, s), 191, status, latency);
+
+    // fill ways 0 to 3 of every set, way 0 with a data error and way 3 with a tag error
+    foreach (STORE_SETS[i]) begin
+      ecc_install(p, array_ea(p, s, STORE_SETS[i], 0), 32'h0000_0001);
+      lookup_until_hit(p, array_ea(p, s, STORE_SETS[i], 1), 190, 1, tries, latency);
+      lookup_until_hit(p, array_ea(p, s, STORE_SETS[i], 2), 190, 1, tries, latency);
+      ecc_install(p, array_ea(p, s, STORE_SETS[i], 3), 32'h0000_0011);
+    end
+    progress($sformatf("bank %0d: %0d sets hold a data error in way 0 and a bad tag word in way 3", STORE_BANK, $size(STORE_SETS)));
+
+    // look up way 0 of every set in one batch
+    walks = u_walker.launched;
+    batch.delete();
+    foreach (STORE_SETS[i]) begin
+      batch_add(p, array_ea(p, s, STORE_SETS[i], 0));
+    end
+    batch_run(3000);
+    foreach (STORE_SETS[i]) begin
+      if (batch_status(i) != ST_HIT) begin
+        scoreboard.error($sformatf("bank %0d set %0d: lookup with a corrected data error answered %0d, expected a hit",
+                                   STORE_BANK, STORE_SETS[i], batch_status(i)));
+      end
+      scoreboard.ecc_read(STORE_BANK, STORE_SETS[i], way3_single, 0, 1);
+    end
+    if (u_walker.launched != walks) begin
+      scoreboard.error($sformatf("bank %0d: %0d walks for lookups that hit", STORE_BANK, u_walker.launched - walks));
+    end
+    cycles(20);
+    axi_read(A_ECC_CORR, 1, corrected);
+    axi_read(A_ECC_UNCORR, 1, uncorrectable);
+    axi_read(A_ECC_LOG, 1, log);
+    progress($sformatf("bank %0d, %0d reads in a row: ECC_CORRECTED %0d (expected %0d), ECC_UNCORRECTABLE %0d (expected %0d), ECC_LOG %h (expected %h)",
+                       STORE_BANK, $size(STORE_SETS), corrected, scoreboard.ecc_corr_expect, uncorrectable,
+                       scoreboard.ecc_uncorr_expect, log, scoreboard.ecc_log_expect));
+
+    // the tag words are gone and the data errors stay stored, so each read now reports one
+    batch_run(3000);
+    foreach (STORE_SETS[i]) begin
+      scoreboard.ecc_read(STORE_BANK, STORE_SETS[i], '{0, 0, 0, 0}, 0, 1);
+    end
+    cycles(20);
+    axi_read(A_ECC_CORR, 1, corrected);
+    axi_read(A_ECC_UNCORR, 1, uncorrectable);
+    axi_read(A_ECC_LOG, 1, log);
+  endtask
+
   task automatic test_ecc();
     int          p;
     int          s;
@@ -1344,9 +1421,13 @@
     scoreboard.ecc_exact = 1;
     u_walker.latency_min = 4;
     u_walker.latency_max = 12;
+    check_ecc_store();
     check_ecc_reads();
     foreach (ECC_SETS[i]) begin
       used_set[ECC_BANK][ECC_SETS[i]] = 1;
+    end
+    foreach (STORE_SETS[i]) begin
+      used_set[STORE_BANK][STORE_SETS[i]] = 1;
     end
 
     // one error of each kind in every bank, each in a set of its own so the fill takes way 0
