@@ -1006,6 +1006,36 @@
   // ---------------------------------------------------------------
   // core reset alone
 
+  // a page in the last set of every group of sixteen in bank 0 walks again after a core reset
+  localparam int VALID_PROC = 7;
+
+  task automatic check_valid_reset();
+    int          p;
+    int          s;
+    int          tries;
+    longint      latency;
+    longint      t0;
+    logic [47:0] ea;
+
+    p = VALID_PROC;
+    s = seg_in_bank(p, 0);
+    scoreboard.os_remap_segment_array(p, s);
+    for (int set = 15; set < 128; set += 16) begin
+      lookup_until_hit(p, array_ea(p, s, set, 0), 190, 4, tries, latency);
+    end
+    core_reset(CORE_RESET_CYCLES);
+    program_contexts(16);
+    for (int set = 15; set < 128; set += 16) begin
+      t0 = cycle;
+      ea = array_ea(p, s, set, 0);
+      lookup_until_hit(p, ea, 190, 4, tries, latency);
+      if (!array_walked_since(p, s, set, 0, t0)) begin
+        scoreboard.error($sformatf("bank 0 set %0d: EA %h hit after a core reset without a page walk", set, ea));
+      end
+    end
+    progress("pages filled before a core reset walked again in every group of bank 0");
+  endtask
+
   task automatic test_reset_core();
     logic [1:0]  resp;
     int          q;
@@ -1014,6 +1044,7 @@
 
     limit_cycles = 120000;
     boot(16);
+    check_valid_reset();
     check_walks_after_reset();
     check_overtake_after_reset();
     lookups_over_table();
@@ -1397,6 +1428,105 @@
     axi_read(A_ECC_LOG, 1, log);
   endtask
 
+  // sets of bank 0 for reads that follow one another: lookups of way 0 find a data error and a
+  // bad tag word in way 3, probes find a bad tag word in way 3, single or double
+  localparam int CHAIN_LOOKUP_SETS[3] = '{80, 82, 84};
+  localparam int CHAIN_PROBE_SETS[12] = '{90, 91, 92, 93, 94, 95, 96, 97, 98, 99, 100, 101};
+
+  // lookups that wait behind a burst of probes: each lookup's read is followed at once by probe
+  // reads, so their reports queue in the store and come out of its entries, counted exactly
+  task automatic check_ecc_chain();
+    int          p;
+    int          s;
+    int          tries;
+    longint      latency;
+    longint      walks;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] log;
+    int          way3_single[4];
+    int          way3_double[4];
+
+    way3_single = '{0, 0, 0, 1};
+    way3_double = '{0, 0, 0, 2};
+    p = ECC_PROC;
+    s = seg_in_bank(p, STORE_BANK);
+
+    // fill ways 0 to 2 of every set, way 0 of the lookup sets with a data error
+    foreach (CHAIN_LOOKUP_SETS[i]) begin
+      ecc_install(p, array_ea(p, s, CHAIN_LOOKUP_SETS[i], 0), 32'h0000_0001);
+      lookup_until_hit(p, array_ea(p, s, CHAIN_LOOKUP_SETS[i], 1), 190, 1, tries, latency);
+      lookup_until_hit(p, array_ea(p, s, CHAIN_LOOKUP_SETS[i], 2), 190, 1, tries, latency);
+    end
+    foreach (CHAIN_PROBE_SETS[i]) begin
+      for (int j = 0; j < 3; j++) begin
+        lookup_until_hit(p, array_ea(p, s, CHAIN_PROBE_SETS[i], j), 190, 1, tries, latency);
+      end
+    end
+
+    // fill way 3 of every set with a bad tag word, a double one in every third probe set
+    write_reg(A_ECC_INJECT, 32'h0000_0011);
+    foreach (CHAIN_LOOKUP_SETS[i]) begin
+      lookup_until_hit(p, array_ea(p, s, CHAIN_LOOKUP_SETS[i], 3), 190, 1, tries, latency);
+    end
+    foreach (CHAIN_PROBE_SETS[i]) begin
+      if (i % 3 != 2) begin
+        lookup_until_hit(p, array_ea(p, s, CHAIN_PROBE_SETS[i], 3), 190, 1, tries, latency);
+      end
+    end
+    write_reg(A_ECC_INJECT, 32'h0000_0012);
+    foreach (CHAIN_PROBE_SETS[i]) begin
+      if (i % 3 == 2) begin
+        lookup_until_hit(p, array_ea(p, s, CHAIN_PROBE_SETS[i], 3), 190, 1, tries, latency);
+      end
+    end
+    write_reg(A_ECC_INJECT, 32'd0);
+    progress($sformatf("bank %0d: %0d lookup sets and %0d probe sets hold bad tag words in way 3", STORE_BANK,
+                       $size(CHAIN_LOOKUP_SETS), $size(CHAIN_PROBE_SETS)));
+
+    // probe a page that no way holds in every probe set, and look up the lookup sets meanwhile
+    // The lookups follow the probes by six cycles, so they reach the bank while probes are queued and
+    // each lookup's read is granted between two probe reads.
+    walks = u_walker.launched;
+    foreach (CHAIN_PROBE_SETS[i]) begin
+      fab_send(scoreboard.fab_command(OP_PAGE, p, 2'd0, array_ea(p, s, CHAIN_PROBE_SETS[i], 4), 0));
+    end
+    cycles(6);
+    batch.delete();
+    foreach (CHAIN_LOOKUP_SETS[i]) begin
+      batch_add(p, array_ea(p, s, CHAIN_LOOKUP_SETS[i], 0));
+    end
+    batch_run(3000);
+    wait_fabric(3000);
+    foreach (CHAIN_LOOKUP_SETS[i]) begin
+      if (batch_status(i) != ST_HIT) begin
+        scoreboard.error($sformatf("bank %0d set %0d: lookup with a corrected data error answered %0d, expected a hit",
+                                   STORE_BANK, CHAIN_LOOKUP_SETS[i], batch_status(i)));
+      end
+      scoreboard.ecc_read(STORE_BANK, CHAIN_LOOKUP_SETS[i], way3_single, 0, 1);
+    end
+    foreach (CHAIN_PROBE_SETS[i]) begin
+      scoreboard.ecc_read(STORE_BANK, CHAIN_PROBE_SETS[i], i % 3 == 2 ? way3_double : way3_single, -1, 0);
+    end
+    if (u_walker.launched != walks) begin
+      scoreboard.error($sformatf("bank %0d: %0d walks for lookups that hit", STORE_BANK, u_walker.launched - walks));
+    end
+
+    // end with one report alone, so the log has a known last entry
+    cycles(20);
+    batch.delete();
+    batch_add(p, array_ea(p, s, CHAIN_LOOKUP_SETS[0], 0));
+    batch_run(3000);
+    scoreboard.ecc_read(STORE_BANK, CHAIN_LOOKUP_SETS[0], '{0, 0, 0, 0}, 0, 1);
+    cycles(20);
+    axi_read(A_ECC_CORR, 1, corrected);
+    axi_read(A_ECC_UNCORR, 1, uncorrectable);
+    axi_read(A_ECC_LOG, 1, log);
+    progress($sformatf("bank %0d, lookups among probes: ECC_CORRECTED %0d (expected %0d), ECC_UNCORRECTABLE %0d (expected %0d), ECC_LOG %h (expected %h)",
+                       STORE_BANK, corrected, scoreboard.ecc_corr_expect, uncorrectable, scoreboard.ecc_uncorr_expect,
+                       log, scoreboard.ecc_log_expect));
+  endtask
+
   task automatic test_ecc();
     int          p;
     int          s;
@@ -1422,12 +1552,19 @@
     u_walker.latency_min = 4;
     u_walker.latency_max = 12;
     check_ecc_store();
+    check_ecc_chain();
     check_ecc_reads();
     foreach (ECC_SETS[i]) begin
       used_set[ECC_BANK][ECC_SETS[i]] = 1;
     end
     foreach (STORE_SETS[i]) begin
       used_set[STORE_BANK][STORE_SETS[i]] = 1;
+    end
+    foreach (CHAIN_LOOKUP_SETS[i]) begin
+      used_set[STORE_BANK][CHAIN_LOOKUP_SETS[i]] = 1;
+    end
+    foreach (CHAIN_PROBE_SETS[i]) begin
+      used_set[STORE_BANK][CHAIN_PROBE_SETS[i]] = 1;
     end
 
     // one error of each kind in every bank, each in a set of its own so the fill takes way 0
