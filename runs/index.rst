@@ -661,6 +661,16 @@ clocks ("none" below means the stage was not run).
      - 0
      - passed
      - as R60 and R55
+   * - R67
+     - both
+     - 45600a0 (RTL 8dbcc6e, flow fedf9a5)
+     - both levels laid out anew from the mended RTL, then ``make -j2 signoff`` (see its record)
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -691,8 +701,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R58_top_layout_paired_stacks.rst``, ``R59_ci_dry_run.rst``,
 ``R60_top_channel_tap.rst``, ``R61_make_signoff_clean_clone.rst``,
 ``R62_ci_dry_run.rst``, ``R63_release_1_0.rst``,
-``R64_make_signoff_release.rst``, ``R65_ci_dry_run.rst`` and
-``R66_release_1_0.rst``. R02 was the first placement of
+``R64_make_signoff_release.rst``, ``R65_ci_dry_run.rst``,
+``R66_release_1_0.rst`` and ``R67_mended_rtl_layout.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
