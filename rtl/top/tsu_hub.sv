@@ -138,8 +138,9 @@ module tsu_hub
   logic [NUM_BANKS-1:0]             req_take;
   logic [NUM_BANKS-1:0]             slot_open;
   logic [SLOT_W-1:0]                open_slot [NUM_BANKS];
-  logic [2:0]                       leave_bank;
-  logic                             leave_open;
+  logic [NUM_BANKS-1:0]             spare_open;
+  logic [SLOT_W-1:0]                spare_slot [NUM_BANKS];
+  logic [NUM_BANKS-1:0]             displace;
   logic [SLOT_W-1:0]                bus_slot;
 
   // return side of the stations
@@ -183,6 +184,14 @@ module tsu_hub
   logic [SEQ_W-1:0]                 slot_record [SLOTS];
   logic [SLOTS-1:0]                 slot_record_valid;
 
+  // spare answer registers, one for each bank
+  logic [NUM_BANKS-1:0]             spare_valid;
+  logic [NUM_BANKS-1:0]             spare_marked_now;
+  logic [NUM_BANKS-1:0]             spare_old;
+  logic [7:0]                       spare_id [NUM_BANKS];
+  logic [1:0]                       spare_psize [NUM_BANKS];
+  logic [PAYLOAD_W-1:0]             spare_data [NUM_BANKS];
+
   // merge
   logic [SLOTS-1:0]                 offer;
   logic [SLOTS-1:0]                 grant;
@@ -199,6 +208,16 @@ module tsu_hub
   logic                             pick_answer;
   logic                             pick_old;
   logic [WORD_W-1:0]                pick_word;
+  logic [NUM_BANKS-1:0]             spare_grant;
+  logic                             spare_pick;
+  logic                             slot_leave;
+  logic [7:0]                       spare_pick_id;
+  logic [1:0]                       spare_pick_psize;
+  logic [PAYLOAD_W-1:0]             spare_pick_data;
+  logic                             spare_pick_marked_now;
+  logic                             spare_pick_old;
+  logic                             answer;
+  logic                             answer_marked_now;
 
   // pick the first request at or after start, else the first one
   function automatic logic [SLOTS-1:0] rotate_pick(input logic [SLOTS-1:0] request, input logic [INDEX_W-1:0] start);
@@ -261,21 +280,22 @@ module tsu_hub
   assign bus_operand = inv_valid ? OPERAND_W'({inv_seq, inv_mask}) : {fill_ctx, fill_data};
 
   // lookup issue
-  // A slot whose response leaves in this cycle takes a lookup as well, but
-  // only when its bank has no idle slot, so the slot number waits for the
-  // merge's grant and not for the leave.
-  assign leave_bank = grant_index[INDEX_W-1:SLOT_W];
-  assign leave_open = leave & (leave_bank == lookup_bank);
-  assign lookup_ready = ~reset & (slot_open[lookup_bank] | leave_open);
+  // A bank with no idle slot takes a lookup into a slot that holds a hit,
+  // and the hit's answer moves to the bank's spare register unless it
+  // leaves in the same cycle. Ready comes from registers alone, because the
+  // merge's grant and the leave are too late for it.
+  assign lookup_ready = ~reset & (slot_open[lookup_bank] | spare_open[lookup_bank]);
   assign lookup_issue = lookup_valid & lookup_ready;
   assign req_take = {NUM_BANKS{lookup_issue}} & (NUM_BANKS'(1) << lookup_bank);
-  assign bus_slot = slot_open[lookup_bank] ? open_slot[lookup_bank] : grant_index[SLOT_W-1:0];
+  assign bus_slot = slot_open[lookup_bank] ? open_slot[lookup_bank] : spare_slot[lookup_bank];
+  assign displace = req_take & ~slot_open;
 
   // per-bank credits and free slots
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [CREDIT_W-1:0]    credits;
     logic                   credit_clk;
     logic [LKP_CREDITS-1:0] idle;
+    logic [LKP_CREDITS-1:0] held;
 
     // count command credits
     tsu_clock_gate u_credit_gate (
@@ -304,6 +324,19 @@ module tsu_hub
       for (int s = LKP_CREDITS - 1; s >= 0; s--) begin
         if (idle[s]) begin
           open_slot[b] = SLOT_W'(s);
+        end
+      end
+    end
+
+    // find the lowest slot holding a hit, while the spare register is free
+    assign held = slot_arrived[b*LKP_CREDITS+:LKP_CREDITS] & slot_hit[b*LKP_CREDITS+:LKP_CREDITS];
+    assign spare_open[b] = ~spare_valid[b] & (|held);
+
+    always_comb begin
+      spare_slot[b] = '0;
+      for (int s = LKP_CREDITS - 1; s >= 0; s--) begin
+        if (held[s]) begin
+          spare_slot[b] = SLOT_W'(s);
         end
       end
     end
@@ -516,8 +549,8 @@ module tsu_hub
         slot_busy[e] <= 1'b0;
         slot_arrived[e] <= 1'b0;
       end else begin
-        slot_busy[e] <= take | (slot_busy[e] & ~(grant[e] & leave));
-        slot_arrived[e] <= arrive | (slot_arrived[e] & ~(grant[e] & leave));
+        slot_busy[e] <= take | (slot_busy[e] & ~(grant[e] & slot_leave));
+        slot_arrived[e] <= arrive | (slot_arrived[e] & ~(grant[e] & slot_leave) & ~take);
       end
     end
 
@@ -590,6 +623,75 @@ module tsu_hub
     assign slot_segment[e] = status == BANK_SEG_MISS;
   end
 
+  // spare answer registers
+  // A spare holds the hit that a lookup took the slot of, and goes out
+  // ahead of the slots.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_spare
+    localparam int FIRST = b * LKP_CREDITS;
+
+    logic [LKP_CREDITS-1:0] select;
+    logic                   kept;
+    logic                   spare_clk;
+    logic                   marked;
+    logic [CTX_W-1:0]       ctx;
+    logic [7:0]             id_in;
+    logic [1:0]             psize_in;
+    logic [PAYLOAD_W-1:0]   data_in;
+    logic [CTX_W-1:0]       ctx_in;
+
+    assign select = LKP_CREDITS'(1) << spare_slot[b];
+    assign kept = displace[b] & ~(slot_leave & (|(grant[FIRST+:LKP_CREDITS] & select)));
+
+    always_ff @(posedge clk) begin
+      if (pair_reset[b/2]) begin
+        spare_valid[b] <= 1'b0;
+      end else begin
+        spare_valid[b] <= kept | (spare_valid[b] & ~(spare_grant[b] & leave));
+      end
+    end
+
+    // track the rewrite mark and the tlbsync mark as a held hit does
+    always_ff @(posedge clk) begin
+      if (displace[b]) begin
+        marked <= |(slot_marked_now[FIRST+:LKP_CREDITS] & select);
+        spare_old[b] <= (|(slot_old[FIRST+:LKP_CREDITS] & select)) | mark_old;
+      end else begin
+        marked <= spare_marked_now[b];
+        spare_old[b] <= spare_old[b] | mark_old;
+      end
+    end
+
+    assign spare_marked_now[b] = marked | (issue_valid & inv_mask[ctx] & inv_rewrite);
+
+    // take the answer fields of the chosen slot
+    always_comb begin
+      id_in = '0;
+      psize_in = '0;
+      data_in = '0;
+      ctx_in = '0;
+      for (int s = 0; s < LKP_CREDITS; s++) begin
+        id_in = id_in | (slot_id[FIRST+s] & {8{select[s]}});
+        psize_in = psize_in | (slot_psize[FIRST+s] & {2{select[s]}});
+        data_in = data_in | ({slot_word[FIRST+s][WORD_W-1:WORD_W-VSID_W], slot_word[FIRST+s][LOW_W-1:0]} & {PAYLOAD_W{select[s]}});
+        ctx_in = ctx_in | (slot_ctx[FIRST+s] & {CTX_W{select[s]}});
+      end
+    end
+
+    tsu_clock_gate u_spare_gate (
+      .clk       (clk),
+      .enable    (displace[b] | pair_reset[b/2]),
+      .scan_en   (scan_en),
+      .gated_clk (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_id[b] <= id_in;
+      spare_psize[b] <= psize_in;
+      spare_data[b] <= data_in;
+      ctx <= ctx_in;
+    end
+  end
+
   // merge
   // Offer one held result in each cycle, in turn. A miss is offered only
   // while walk control can take it, so that misses never hold hits back.
@@ -597,6 +699,23 @@ module tsu_hub
   assign offer = slot_arrived & (slot_hit | slot_marked | {SLOTS{miss_ready}});
   assign grant = rotate_pick(offer, first);
   assign grant_index = slot_index(grant);
+  assign spare_pick = |spare_valid;
+  assign spare_grant = spare_valid & (~spare_valid + NUM_BANKS'(1));
+
+  always_comb begin
+    spare_pick_id = '0;
+    spare_pick_psize = '0;
+    spare_pick_data = '0;
+    spare_pick_marked_now = 1'b0;
+    spare_pick_old = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      spare_pick_id = spare_pick_id | (spare_id[b] & {8{spare_grant[b]}});
+      spare_pick_psize = spare_pick_psize | (spare_psize[b] & {2{spare_grant[b]}});
+      spare_pick_data = spare_pick_data | (spare_data[b] & {PAYLOAD_W{spare_grant[b]}});
+      spare_pick_marked_now = spare_pick_marked_now | (spare_marked_now[b] & spare_grant[b]);
+      spare_pick_old = spare_pick_old | (spare_old[b] & spare_grant[b]);
+    end
+  end
 
   always_comb begin
     pick_id = '0;
@@ -622,11 +741,12 @@ module tsu_hub
   end
 
   assign leave = (hub_rsp_valid & hub_rsp_ready) | (miss_valid & miss_ready);
+  assign slot_leave = leave & ~spare_pick;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       first <= '0;
-    end else if (leave) begin
+    end else if (slot_leave) begin
       first <= grant_index + INDEX_W'(1);
     end
   end
@@ -636,15 +756,18 @@ module tsu_hub
   // cycle still turns a leaving hit into no-context, and a leaving miss
   // takes its mark to walk control.
   assign pick_answer = pick_hit | pick_marked;
-  assign hub_rsp_valid = pick_answer;
-  assign hub_rsp_id = pick_id;
-  assign hub_rsp_status = pick_marked_now ? LKP_NOCONTEXT : LKP_HIT;
-  assign hub_rsp_psize = pick_marked_now ? 2'd0 : pick_psize;
-  assign {hub_rsp_attr, hub_rsp_rpn} = pick_marked_now ? '0 : {pick_word[WORD_W-1:WORD_W-VSID_W], pick_word[LOW_W-1:0]};
-  assign hub_rsp_old = pick_old;
+  assign answer = spare_pick | pick_answer;
+  assign answer_marked_now = spare_pick ? spare_pick_marked_now : pick_marked_now;
+  assign hub_rsp_valid = answer;
+  assign hub_rsp_id = spare_pick ? spare_pick_id : pick_id;
+  assign hub_rsp_status = answer_marked_now ? LKP_NOCONTEXT : LKP_HIT;
+  assign hub_rsp_psize = answer_marked_now ? 2'd0 : spare_pick ? spare_pick_psize : pick_psize;
+  assign {hub_rsp_attr, hub_rsp_rpn} = answer_marked_now ? '0 :
+    spare_pick ? spare_pick_data : {pick_word[WORD_W-1:WORD_W-VSID_W], pick_word[LOW_W-1:0]};
+  assign hub_rsp_old = spare_pick ? spare_pick_old : pick_old;
 
   // misses to walk control
-  assign miss_valid = (|offer) & ~pick_answer;
+  assign miss_valid = (|offer) & ~answer;
   assign miss_id = pick_id;
   assign miss_vsid = pick_word[WORD_W-1:WORD_W-VSID_W];
   assign miss_ctx = pick_word[EPN_W+:CTX_W];
@@ -656,6 +779,6 @@ module tsu_hub
   assign miss_marked = pick_marked_now;
 
   // hits still inside from before a tlbsync's mark
-  assign any_old = |(slot_arrived & slot_old);
+  assign any_old = (|(slot_arrived & slot_old)) | (|(spare_valid & spare_old));
 
 endmodule
