@@ -634,6 +634,9 @@ module tsu_hub
     logic                   spare_clk;
     logic                   marked;
     logic [CTX_W-1:0]       ctx;
+    logic [7:0]             id;
+    logic [1:0]             psize;
+    logic [PAYLOAD_W-1:0]   data;
     logic [7:0]             id_in;
     logic [1:0]             psize_in;
     logic [PAYLOAD_W-1:0]   data_in;
@@ -685,11 +688,15 @@ module tsu_hub
     );
 
     always_ff @(posedge spare_clk) begin
-      spare_id[b] <= id_in;
-      spare_psize[b] <= psize_in;
-      spare_data[b] <= data_in;
+      id <= id_in;
+      psize <= psize_in;
+      data <= data_in;
       ctx <= ctx_in;
     end
+
+    assign spare_id[b] = id;
+    assign spare_psize[b] = psize;
+    assign spare_data[b] = data;
   end
 
   // merge
