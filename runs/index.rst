@@ -664,13 +664,53 @@ clocks ("none" below means the stage was not run).
    * - R67
      - both
      - 45600a0 (RTL 8dbcc6e, flow fedf9a5)
-     - both levels laid out anew from the mended RTL, then ``make -j2 signoff`` (see its record)
+     - both levels laid out anew from the mended RTL: the bank signed off (SIGNOFF PASS, 29 passed); the top missed setup at global routing and was stopped
+     - +13.7 ps (bank); -161.0 ps (top, global route)
+     - 0 (bank)
+     - +5.5 ps (bank)
+     - 0 (bank)
+     - passed (bank)
+     - 22,842 placed cells, 52.9% (bank); 1,579 delay cells (top)
+   * - R68
+     - both
+     - f715cec
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R69
+     - top
+     - c8b5fb9 (reworked hub), R67's bank
+     - the top laid out again with the reworked hub (see its record)
      - see its record
      - see its record
      - see its record
      - see its record
      - see its record
      - see its record
+   * - R70
+     - both
+     - c8b5fb9
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R71
+     - both
+     - c8b5fb9, R67's bank
+     - project checks that need no routed top: latency and lookup rates on the RTL and the bank's netlist, bank scan shift, utilization and SLVT
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -702,7 +742,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R60_top_channel_tap.rst``, ``R61_make_signoff_clean_clone.rst``,
 ``R62_ci_dry_run.rst``, ``R63_release_1_0.rst``,
 ``R64_make_signoff_release.rst``, ``R65_ci_dry_run.rst``,
-``R66_release_1_0.rst`` and ``R67_mended_rtl_layout.rst``. R02 was the first placement of
+``R66_release_1_0.rst``, ``R67_mended_rtl_layout.rst``,
+``R68_ci_dry_run.rst``, ``R69_top_reworked_hub.rst``,
+``R70_ci_dry_run.rst`` and ``R71_project_checks_bank.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -718,4 +760,4 @@ to M7 only; ``images/tsu_top_place.png`` is the top's placement of R48,
 and ``images/tsu_top_congestion.png`` the congestion map of R48's global
 route, drawn by ``make track-budget`` (``scripts/congestion_map.py``). ``signoff.csv`` holds the figures
 written by ``signoff run --record``, each level's from its last recording
-run (the top's from R60, the bank's from R55, on R26's layout as the flow rebuilds it from a clean clone).
+run (the top's from R60, the bank's from R67).

@@ -28,53 +28,87 @@ plan (`doc/bus_plan.rst`) and the top's track budget
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-`runs/index.rst`. The top's layout figures come from R60, made by the flow
-of 01b7b23 on the RTL of 421ac2c, and are the same in R64, the release
-build from a clean clone of 0fa677b (R48's, from c917edb, where named); the
-bank's layout is R26's as the flow of 7c1b14c rebuilds it from a clean
-clone, with the same netlist and its clock pin moved inside the outline,
-signed off again in R55. RTL freeze is declared at commit a4a6ed6 (below).
+`runs/index.rst`. The bank's layout figures come from R67, which laid it
+out anew from the RTL of 8dbcc6e with the flow of fedf9a5 (its detailed
+routing and ECO on fourteen threads, all else as in release 1.0) and
+signed it off. The top is not yet laid out and signed off on the current
+RTL (c8b5fb9): its rows give release 1.0's signed-off figures (R60, R64)
+beside what the current RTL has reached (R69). RTL freeze is declared at
+commit a4a6ed6 (below).
 
 | item | target | measured | run |
 |---|---|---|---|
-| core clock, bank | 850 MHz (1.176 ns) at SS | +3.9 ps setup, +5.2 ps hold, routed and signed off (SIGNOFF PASS) | R26, R55 |
-| core clock, top | 850 MHz at SS | +15.0 ps setup at SS, +2.2 ps hold at FF, routed and signed off (SIGNOFF PASS); +4.0 ps at global routing, -67.8 ps on the extracted wires before the ECO (R58: hold -2.9 ps at FF in `shift`) | R60 |
-| port register skew, top | 5% of the period (58.8 ps) | 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed (R58: 75.2 ps, failed) | R60 |
-| clock pin slew, top | 60 ps at TT | 58.2 ps, passed (R48: 51.3 ps; R44: 132.4 ps) | R60 |
-| top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | 48.5 ps; -9.0 ps (R58: 69.4 ps; -13.3 ps) | R60 |
-| by-page invalidation latency | 14 cycles | 12 cycles on the RTL, the bank's final netlist and the top's with the eight banks' (the top's of R60 too) | R50, R60 |
-| lookup hit latency | 13 cycles | 12 cycles, on the same three | R50, R60 |
-| by-page invalidation interval | 2 cycles | 1.392 cycles (1.394 on the final netlists) | R49, R50 |
-| sweep | 300 cycles | 140 cycles (144 in the sweep stream) | R49, R50 |
-| bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,056 cells at synthesis, 3,413.7 um2 of cells routed | R26 |
-| top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | 39,554 cells at synthesis, 35,925 without buffers and ties | R48 |
-| bank utilization | 52% routed | 52% (flow report) | R26 |
+| core clock, bank | 850 MHz (1.176 ns) at SS | +13.7 ps setup at SS, +5.5 ps hold at FF, routed and signed off (SIGNOFF PASS) | R67 |
+| core clock, top | 850 MHz at SS | current RTL: not yet placed, its global placement diverged (GPL-0305); R67's top (hub of 8dbcc6e): -161.0 ps at global routing, stopped; release 1.0: +15.0 ps setup at SS, +2.2 ps hold at FF, signed off | R69, R67, R60 |
+| port register skew, top | 5% of the period (58.8 ps) | release 1.0: 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed; not yet measured on the current RTL | R60 |
+| clock pin slew, top | 60 ps at TT | release 1.0: 58.2 ps, passed; not yet measured on the current RTL | R60 |
+| top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | release 1.0: 48.5 ps; -9.0 ps; not yet measured on the current RTL | R60 |
+| by-page invalidation latency | 14 cycles | 12 cycles on the RTL and on the top's RTL with R67's bank netlist; the top's final netlist not yet | R71 |
+| lookup hit latency | 13 cycles | 12 cycles, on the same two | R71 |
+| by-page invalidation interval | 2 cycles | 1.390 cycles, on the same two | R71 |
+| sweep | 300 cycles | 140 cycles (148 in the sweep stream) | R71 |
+| lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL and with R67's bank netlist (release 1.0: 0.889) | R71 |
+| lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same two (release 1.0: 0.729) | R71 |
+| lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same two, a miss against requirement 1 (release 1.0: 0.334) | R71 |
+| bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,947 cells at synthesis, 22,842 placed, 3,569.9 um2 of cells routed | R67 |
+| top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | release 1.0: 39,554 cells at synthesis, 35,925 without buffers and ties; not read on the current RTL | R48 |
+| bank utilization | 52% routed | 52.9% | R67 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
-| scan chains | at most 400 flops | bank 12 chains of 348 to 353 flops, top 128 chains of 100 to 353 flops (44,140 with the banks'), all shifted clean on the final netlists | R26, R60 |
-| coverage | 90% of lines and branches | top 99.6% and 99.3%, bank 100% and 100% | R49 |
-| SLVT | at most 28% of cells | bank 0.7%, top 2.2%, both on the final database | R26, R60 |
-| bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 23.8 mW, passed | R26 |
-| top power and IR drop | 2.5% of the rail, fed at the bump sites | 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed, with two eight-row supply stacks at each bank crossing (R55: 2.28% and 2.587% with one) | R60 |
-| mutants | 26 of 30 and 14 of 20 | bank 26 and 18, top 28 and 20 | R49 |
-| protocol models | under five minutes each | 111 s and 147 s, no error | R11 |
-| `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | 5 h 36 min, SIGNOFF PASS at both levels, every project check passing; the time is not met | R64 |
-| release 1.0 | `signoff run --release` passes at both levels | tsu_bank 29 passed, tsu_top 30 passed, release true | R66 |
+| scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top (release 1.0) 128 chains of 100 to 353, not yet on the current RTL | R71, R60 |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, bank 100% and 100% | R70 |
+| SLVT | at most 28% of cells | bank 1.1% on its final database; top (release 1.0) 2.2% | R71, R60 |
+| bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 24.2 mW, 0.23%, passed | R67 |
+| top power and IR drop | 2.5% of the rail, fed at the bump sites | release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed; not yet on the current RTL | R60 |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 19, top 26 and 19 | R70 |
+| protocol models | under five minutes each | 111 s and 147 s, no error (not run again since the report hold) | R11 |
+| `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | release 1.0: 5 h 36 min, SIGNOFF PASS at both levels, every project check passing, the time not met; not yet run on the current RTL (the bank's stages took 1 h 48 min, R67) | R64, R67 |
+| release 1.0 | `signoff run --release` passes at both levels | tsu_bank 29 passed, tsu_top 30 passed, release true (on release 1.0's RTL) | R66 |
 
 ## Status
 
-Release 1.0 is commit 0fa677b (tag `v1.0`). From a clean clone of it,
-with an empty build folder on a machine whose build cache was empty, one
-`make -j2 signoff` rebuilt both levels from their sources to GDS, ran
-each level's whole sign-off run and the project's own checks, and
-passed: `SIGNOFF PASS tsu_bank: 29 passed` and `SIGNOFF PASS tsu_top:
-30 passed`, every project check passing, in 5 h 36 min (R64), against
-the aim of five hours or less. Both
-levels then passed `signoff run --release` on that run's databases:
-tsu_bank 29 checks, tsu_top 30 checks, each report with `"release":
-true` (R66). The later commits add the records of those runs only.
+Release 1.0 is commit 0fa677b (tag `v1.0`): from a clean clone, one
+`make -j2 signoff` rebuilt both levels and passed at both (R64), and both
+passed `signoff run --release` (R66). Since then the RTL has had three
+mends, each with a bench case that fails on release 1.0's RTL and passes
+on the mended one, and the hand-off has gained the top's Liberty views:
+
+* Lookups enter the hub at its full rate. Each slot of the hub writes its
+  result bits on its own path, and a slot whose response leaves takes a
+  new lookup in the same cycle, so a credit returns nine cycles after its
+  issue. Lookups spread over the banks run at 1.000 a cycle (release 1.0:
+  0.889) and a stream to one bank at 0.446 (0.334).
+* A filled segment-cache entry is kept until a lookup hits it, or for
+  1,024 to 2,048 cycles, so more segments in use in one bank than its
+  entries no longer livelock their lookups (40 and 32 segments in one
+  bank: every lookup finishes after at most two retries; release 1.0:
+  none in 30,000 cycles).
+* A read that finds several ECC errors reports every one, one a cycle,
+  while the bank's arbiter holds its reads (release 1.0 reported only the
+  lowest bad tag, and not the hit's data error beside it).
+* `make top-views` writes the top's timing model at SS, TT and FF from
+  its final database, and the hand-off and its read-back include them.
+
+R67 laid both levels out anew from the mended RTL. The bank passed its
+sign-off run: `SIGNOFF PASS tsu_bank: 29 passed`, setup +13.7 ps at SS,
+hold +5.5 ps at FF, its figures recorded in `runs/signoff.csv`. The top
+did not close: with the hub of 8dbcc6e, whose slots took a lookup in the
+cycle their response left, its global route missed setup by 161.0 ps at
+SS on the path from walk control's `miss_ready` through the merge and the
+lookup port's arbitration into `lookup_ready` and the slots' clock gates.
+The hub was reworked (c8b5fb9): a bank with no idle slot takes a lookup
+into a slot that holds a hit, whose answer leaves in the same cycle or
+moves to the bank's spare answer register, so `lookup_ready` comes from
+registers, at the same rates. On that RTL the top's global placement
+diverged in its timing-driven pass (R69), so whether the reworked hub
+closes timing is not known yet; the bench, coverage, mutants and CI pass
+on it (R70), as do the latency bounds and lookup rates on the RTL and
+with R67's bank netlist (R71).
+
+No ECO script or metal-change patch was written for release 1.0's
+databases: both levels were laid out anew, so none is kept.
 
 RTL freeze is declared at commit a4a6ed6, and any later change needs a
-reason from a report, a review or a failing test. Two changes have
+reason from a report, a review or a failing test. Three changes have
 followed. At 5432c66 the bank controller's checks of its own predictions
 wait for the bank's first reset, because the top's gate-level runs stopped
 on them before the top's reset reached the banks (R36, R37, R40). At
@@ -85,28 +119,25 @@ register, and a launch stage in the walk controller, which makes
 reasons were R44's sign-off paths: one reset register drove about 1,250
 loads and clock gate enables missed by 503.6 ps before repair,
 `lkp_req_ready` missed by 82.8 ps behind that register, and the walk
-queue's head missed by 195.3 ps into `walk_req_data`. The bank's RTL is
-unchanged. The outline is fixed with the freeze: the top's die is 489.024 x
-307.260 um and its core 488.160 x 306.180 um, from the bank's 94.176 x
-132.840 um at 52% utilization; the bank's core is 93.312 x 131.760 um.
+queue's head missed by 195.3 ps into `walk_req_data`. At 8dbcc6e come the
+three mends above, whose reasons are the failing bench cases. The
+outline is fixed with the freeze: the top's die is 489.024 x 307.260 um
+and its core 488.160 x 306.180 um, from the bank's 94.176 x 132.840 um at
+52% utilization; the bank's core is 93.312 x 131.760 um.
 
 Closed: the specification, the interface and the review table; the two
-Murphi models; the whole RTL; the self-checking testbench, whose eleven
-runs pass on the RTL and, in sign-off's gate-level check, on the
-synthesized and final netlists of both levels; coverage and mutants at
-both levels (R49); the latency bounds on the RTL and on the final netlists
-(R50, R60, R64); the bank partition, routed to GDS with its views and
-signed off (R26, R40, R50, R55, R64); the top, routed to GDS and signed
-off (R60, R64), with flat timing across both levels in `func` and `shift`
-at SS and FF, the bank's budgets at its eight instances and the bus plan
-met on its routed database (R60, R64); the hand-off views with their
-manifest (R64); release 1.0 (R64, R66).
+Murphi models (on release 1.0's bank pipeline); the whole RTL; the
+self-checking testbench, whose twelve runs pass on the RTL at both
+levels (R70); coverage and mutants at both levels (R70); the latency
+bounds and the lookup rates on the RTL; the bank partition, routed to
+GDS with its views and signed off (R67); release 1.0 (R64, R66).
 
-Open, in `signoff/pending`: the top's hold is repaired with 1,999 delay
-cells at global routing (R60, R64), where the clock tree aimed at
-hundreds; and `make -j2 signoff` took 5 h 36 min against the aim of five
-hours (R64), most of the excess in the bank's routing and its routed ECO,
-which routes every net again.
+Open, in `signoff/pending`: the top's layout and sign-off on the current
+RTL, with flat timing, the budgets at the eight banks, the bus plan
+check, latency and the lookup rates on the final netlists and the
+hand-off of a routed top with its Liberty views; the top's hold repair
+by more delay cells than the clock tree aimed at; and `make -j2 signoff`
+as one command within five hours.
 
 How the top was closed. R60 gave the channel between banks 5 and 6, where
 the clk pin, the trunk's riser and the lookup port's registers lie, a
@@ -136,10 +167,22 @@ hold repair from 8,459 to 1,379 delay cells, and detailed routing
 converged where R44 left 11,072 violations. Each of these runs has its
 record in `runs/`.
 
-Known weaknesses: a stream of lookups to a single bank runs at four
-lookups in about nine cycles, because each bank has four lookup credits, so
-the South port's rate of one lookup a cycle needs lookups spread over
-banks. A core that is disabled while it owes more than 15 acknowledgments
+Known weaknesses: a stream of lookups to a single bank runs at 0.446
+lookups a cycle (four in nine cycles), a miss against requirement 1's one
+lookup a cycle, because each bank has four lookup credits and a credit
+returns nine cycles after its issue; lookups spread over the banks run at
+1.000 a cycle and two banks in turn at 0.890 (`+test=rate`, R67). A read
+that finds more than one ECC error holds the bank's reads while its later
+reports go out, one a cycle, so lookups behind it can miss the 13-cycle
+bound, and its later reports can leave up to three cycles after the read's
+own response. Through the ports a set never holds more than one bad tag
+word, because every read clears one, so the bench reaches reads with a
+bad tag and a data error but not several bad tags in one read. A
+segment-cache entry stays kept until any lookup hits it, so a lookup of
+another page of the same segment can release it before the lookup that
+asked for it returns; while every entry of a bank is kept its segment
+fills install nothing and their lookups walk again. The bank pipeline
+model has no hold for ECC reports and was not run again after it. A core that is disabled while it owes more than 15 acknowledgments
 and then enabled again can let a tlbsync complete early, so a core must be
 enabled only when it holds no invalidation. Core acknowledgments owed across
 `rst_n` must be cleared by the ring and the cores, as the integration notes
@@ -155,8 +198,15 @@ differently; the two latencies do not move. The bench's case for the
 hub's marking of late hits assumes that the marking comes within about
 five cycles of a tlbsync's last core acknowledgment, which the
 specification does not bound; the case checks its own timing and stops if
-it drifts. Two mutants survive in the bank that no test can reach from the
-ports (an ECC data bit that the injection cannot flip, and EPN bits that
+it drifts. The top's mutant draw on the current RTL leaves four survivors of 30 and
+one of 20 (R70): an ECC decoder column compare in bank 2, bank 7's segment
+pointer held at 0, a 64 KB page mask in bank 5, bank 5's segment cache
+decoding its sweep start from another issue code, and bank 2's keep
+counter counting by two. The bank's draw leaves three of 30 (the lookup
+wait counter counting while idle, an out-of-range queue index that
+Verilator reads as in range, and the sweep's last step) and one of 20
+that appears equivalent. In release 1.0's draw two mutants survived in
+the bank that no test can reach from the ports (an ECC data bit that the injection cannot flip, and EPN bits that
 every 4 KB tag in a set shares). The cut LEF opens one track pitch around
 each signal pin on M3 and assumes that the bank has no other M3 metal
 there; the routed top's DRC shows no marker there (R48, R60). The bank's layout
@@ -193,6 +243,7 @@ of the flow is the only kit used.
 | `make -j2 signoff` | every level from its sources to GDS, each whole sign-off run, and the project's own checks; hours, outside CI; with -j2 the bank's sign-off run goes beside the top's stages |
 | `make bank-final`, `make top-final` | one level to GDS through tree, global route, route, ECO and finish; each stage restarts only when the content of its inputs changes |
 | `make bank-views` | the bank's LEF and its Liberty at each corner, one session each, from the SDC without driving cells, under a set clock edge and from the extracted SPEF read back; both abstracts get their signal pins cut out of the obstructions |
+| `make top-views` | the top's Liberty at each corner from its final database, two sessions each: the extracted SPEF and the clock pins' edge under sign-off's driving cell, then the model without driving cells under that edge |
 | `make abstract-check-broken` | the abstract checks' failing cases: a moved clock pin, and OpenROAD's abstract with its pins covered |
 | `make scan-sim-bank`, `scan-sim-top`, `scan-sim-broken` | scan shift through every chain of a final netlist, and its failing case |
 | `make xcheck`, `xcheck-broken` | four-state Icarus run, no control output unknown after reset, and its failing case |
@@ -203,8 +254,8 @@ of the flow is the only kit used.
 | `make images`, `make images-routed` | pictures of the placed levels and of each routed GDS |
 | `make clock-report` | the project's clock report of the top at each corner: register arrivals by tap and by clock gate, the banks' pins and internal insertion, the edge at the bank clock pins, the crossings and the clock pin slew |
 | `make track-budget`, `track-budget-doc` | the spine's and the bank rows' free tracks against the global route's nets, bus by bus, with the congestion map |
-| `make latency` (and `latency-broken`) | the bench's workload on the RTL, on the top's RTL with the bank's final netlist, and on the top's final netlist with the eight banks' inside, with its failing case |
-| `make handoff`, `handoff-check` (and `-broken`) | the hand-off views of both levels with a manifest, and each view read back once |
+| `make latency` (and `latency-broken`) | the bench's workload, sweep stream and lookup rates on the RTL, on the top's RTL with the bank's final netlist, and on the top's final netlist with the eight banks' inside, against the latency bounds and the rates' lower bounds, with its failing cases |
+| `make handoff`, `handoff-check` (and `-broken`) | the hand-off views of both levels (the top's Liberty included) with a manifest, and each view read back once |
 | `make budgets-doc` | the bank's budgets and the measured arrival at each placed instance, `doc/budgets.rst` |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
