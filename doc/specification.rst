@@ -236,7 +236,12 @@ bank. It also holds four lookup credits for each bank. A lookup credit is
 taken when a lookup is issued and freed only when its response leaves the
 hub's buffer for that bank (four entries) for the South queue or the miss
 queue, so the bank's lookup queue and the hub's buffer can each hold every
-lookup in flight.
+lookup in flight. A bank whose four entries are all busy can still take a
+lookup into an entry that holds a hit, while the bank's spare answer
+register is free: the hit leaves in that cycle, or else its answer (ID,
+page size, data word, context tag and marks) moves to the spare, which
+the merge offers ahead of the entries. The hub's lookup ready therefore
+comes from registers alone.
 
 Beside each bank the hub has a station (instances ``u_hub/g_station[b]``)
 with one register stage on each outgoing and each returning bus, a reset
@@ -559,9 +564,10 @@ and no waiting tlbsync is ahead of it.
 The bound is therefore met with about 100 cycles to spare.
 
 Lookups enter at most one per cycle at the South port. A lookup credit
-returns nine cycles after its issue, because a slot of the hub takes a new
-lookup in the cycle in which its response leaves, and each slot writes its
-result fields on its own path, so a bank's returning hit never holds back a
+returns nine cycles after its issue, because an entry of the hub that
+holds a hit takes a new lookup in the cycle in which the hit leaves (or
+moves to the spare answer register), and each entry writes its result
+fields on its own path, so a bank's returning hit never holds back a
 lookup. Lookups spread over the banks therefore run at one per cycle, while
 a stream to a single bank runs at four lookups in nine cycles.
 

@@ -73,9 +73,10 @@ mends, each with a bench case that fails on release 1.0's RTL and passes
 on the mended one, and the hand-off has gained the top's Liberty views:
 
 * Lookups enter the hub at its full rate. Each slot of the hub writes its
-  result bits on its own path, and a slot whose response leaves takes a
-  new lookup in the same cycle, so a credit returns nine cycles after its
-  issue. Lookups spread over the banks run at 1.000 a cycle (release 1.0:
+  result bits on its own path, and a bank with no idle slot takes a
+  lookup into a slot that holds a hit, whose answer leaves in that cycle
+  or waits in the bank's spare answer register, so a credit returns nine
+  cycles after its issue. Lookups spread over the banks run at 1.000 a cycle (release 1.0:
   0.889) and a stream to one bank at 0.446 (0.334).
 * A filled segment-cache entry is kept until a lookup hits it, or for
   1,024 to 2,048 cycles, so more segments in use in one bank than its
@@ -108,7 +109,7 @@ No ECO script or metal-change patch was written for release 1.0's
 databases: both levels were laid out anew, so none is kept.
 
 RTL freeze is declared at commit a4a6ed6, and any later change needs a
-reason from a report, a review or a failing test. Three changes have
+reason from a report, a review or a failing test. Four changes have
 followed. At 5432c66 the bank controller's checks of its own predictions
 wait for the bank's first reset, because the top's gate-level runs stopped
 on them before the top's reset reached the banks (R36, R37, R40). At
@@ -120,7 +121,9 @@ reasons were R44's sign-off paths: one reset register drove about 1,250
 loads and clock gate enables missed by 503.6 ps before repair,
 `lkp_req_ready` missed by 82.8 ps behind that register, and the walk
 queue's head missed by 195.3 ps into `walk_req_data`. At 8dbcc6e come the
-three mends above, whose reasons are the failing bench cases. The
+three mends above, whose reasons are the failing bench cases, and at
+c8b5fb9 the hub's spare answer registers, whose reason is R67's global
+route (setup -161.0 ps into `lookup_ready` and the slots' clock gates). The
 outline is fixed with the freeze: the top's die is 489.024 x 307.260 um
 and its core 488.160 x 306.180 um, from the bank's 94.176 x 132.840 um at
 52% utilization; the bank's core is 93.312 x 131.760 um.
