@@ -241,7 +241,7 @@ $(TOP)/scan.sum: $(TOP)/3_pdn.odb flow/scripts/scan_swap.tcl flow/scripts/scan.t
 $(TOP)/4_scan.odb: $(TOP)/scan.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/4_scan.log flow/scripts/scan_swap.tcl
 
-$(TOP)/gplace.sum: $(TOP)/4_scan.odb flow/scripts/place_global.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+$(TOP)/gplace.sum: $(TOP)/4_scan.odb flow/scripts/place_global.tcl $(wildcard flow/tsu_top/place_global.tcl) sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(TOP)/5_gplace.odb: $(TOP)/gplace.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/5_gplace.log flow/scripts/place_global.tcl

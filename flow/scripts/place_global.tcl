@@ -32,7 +32,15 @@ if {$level eq "tsu_bank"} {
 } else {
   set density 0.45
 }
-global_placement -skip_io -density $density
+# A level may add options to each pass in flow/LEVEL/place_global.tcl,
+# which sets gpl_first_options and gpl_second_options.
+set gpl_first_options {}
+set gpl_second_options {}
+set level_options $::env(FLOW_DIR)/$level/place_global.tcl
+if {[file exists $level_options]} {
+  source $level_options
+}
+global_placement -skip_io -density $density {*}$gpl_first_options
 
 # Put the bank's pins where its cells want them along the south edge,
 # four tracks or more from the clock pin, which the floorplan fixed.
@@ -59,7 +67,7 @@ dict for {name fence} $fences {
   }
   puts "place: [llength $members] cells moved into fence $name"
 }
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -routability_driven -density $density {*}$gpl_second_options
 
 # Restore the fences, which legalization keeps.
 dict for {name fence} $fences {
