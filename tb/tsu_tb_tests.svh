@@ -256,7 +256,51 @@
       mark[q] = q > SEG_ENTRIES || q == SEG_FREED ? 1 : 0;
     end
     segments_kept(mark, SEG_REPLACED + 1, "replacements");
+
+    // the next replacements in pointer order
+    segments_as_predicted(SEG_REPLACED + 1, "replacements behind the first ones");
     progress("segment cache filled a free entry first and then replaced read entries in pointer order in every bank");
+  endtask
+
+  // look the segments of processes 0 to ARRAY_FIRST - 1 up again in every bank, two banks at a
+  // time with segment refills held, and compare each walk and hit with the model's segment
+  // caches, which must have lost exactly a number of them
+  task automatic segments_as_predicted(input int gone_count, input string what);
+    longint t0;
+    int     gone;
+    int     s;
+    bit     held[2][ARRAY_FIRST];
+    u_walker.hold_segments = 1;
+    for (int pair = 0; pair < NBANK; pair += 2) begin
+      batch.delete();
+      for (int b = pair; b < pair + 2; b++) begin
+        gone = 0;
+        for (int q = 0; q < ARRAY_FIRST; q++) begin
+          s = seg_in_bank(q, b);
+          held[b - pair][q] = scoreboard.seg_holds(q, s);
+          gone += held[b - pair][q] ? 0 : 1;
+          batch_add(q, scoreboard.hole_ea(q, s));
+        end
+        if (gone != gone_count) begin
+          scoreboard.error($sformatf("bank %0d, %s: the model lost %0d segments, expected %0d", b, what, gone, gone_count));
+        end
+      end
+      t0 = cycle;
+      batch_send();
+      wait_held_only(3000);
+      for (int b = pair; b < pair + 2; b++) begin
+        for (int q = 0; q < ARRAY_FIRST; q++) begin
+          if (segment_walked_since(q, seg_in_bank(q, b), t0) == held[b - pair][q]) begin
+            scoreboard.error($sformatf("bank %0d, %s: the segment of process %0d %s", b, what, q,
+                                       walk_verdict(!held[b - pair][q])));
+          end
+        end
+      end
+      u_walker.hold_segments = 0;
+      batch_wait(3000);
+      u_walker.hold_segments = 1;
+    end
+    u_walker.hold_segments = 0;
   endtask
 
   // banks of the keep checks
@@ -384,6 +428,124 @@
     u_walker.latency_min = 4;
     u_walker.latency_max = 30;
     progress("an expired entry under the pointer was replaced");
+  endtask
+
+  // bank of the keep-window check, and the age of its kept entries at the fill that must find
+  // them all still kept
+  localparam int WINDOW_BANK = 2;
+  localparam int WINDOW_AGE  = 996;
+
+  // Clear the bank, fill all its entries and fill one more segment when the first entry is
+  // WINDOW_AGE cycles old. Every entry is still kept, so that fill installs nothing and each
+  // earlier segment hits again. With a phase of -1 the round starts at once, else its first fill
+  // is placed 256 cycles after the phase, modulo 512.
+  task automatic keep_window_round(input longint phase, inout longint lead, output longint first_fill);
+    longint      t_send;
+    longint      t0;
+    longint      age;
+    logic [43:0] key;
+    int          s;
+    int          x;
+
+    for (int q = 0; q < 5; q++) begin
+      inv_partition(q);
+    end
+    wait_fabric(5000);
+    cycles(10);
+    if (phase >= 0) begin
+      while ((cycle + lead - phase) % 512 != 256) begin
+        @(posedge clk);
+      end
+    end
+
+    // fill every entry
+    batch.delete();
+    for (int q = 0; q < SEG_ENTRIES; q++) begin
+      batch_add(q, scoreboard.hole_ea(q, seg_in_bank(q, WINDOW_BANK)));
+    end
+    t_send = cycle;
+    batch_run(3000);
+    first_fill = -1;
+    for (int e = 0; e < SEG_ENTRIES; e++) begin
+      if (!scoreboard.seg_cache[WINDOW_BANK][e].valid || !scoreboard.seg_cache[WINDOW_BANK][e].kept) begin
+        scoreboard.error($sformatf("bank %0d: entry %0d is not a kept fill after %0d lookups of new segments",
+                                   WINDOW_BANK, e, SEG_ENTRIES));
+      end else if (first_fill < 0 || scoreboard.seg_cache[WINDOW_BANK][e].fill_t < first_fill) begin
+        first_fill = scoreboard.seg_cache[WINDOW_BANK][e].fill_t;
+      end
+    end
+    foreach (batch[i]) begin
+      if (batch_status(i) != ST_RETRY) begin
+        scoreboard.error($sformatf("bank %0d: segment lookup %0d after a partition invalidation answered %0d, expected retry",
+                                   WINDOW_BANK, i, batch_status(i)));
+      end
+    end
+    lead = first_fill - t_send;
+
+    // one more fill late in the window
+    x = SEG_ENTRIES;
+    s = seg_in_bank(x, WINDOW_BANK);
+    key = {scoreboard.seg_esid[x][s], scoreboard.proc_pid[x], scoreboard.proc_lpid[x]};
+    while (cycle < first_fill + WINDOW_AGE - lead) begin
+      @(posedge clk);
+    end
+    batch.delete();
+    batch_add(x, scoreboard.hole_ea(x, s));
+    batch_run(2000);
+    age = u_walker.segment_fill_t.exists(key) ? u_walker.segment_fill_t[key] - first_fill : -1;
+    if (age < WINDOW_AGE - 24 || age >= KEEP_MIN - SEG_SLACK) begin
+      scoreboard.error($sformatf("bank %0d: the late fill came %0d cycles after the first kept fill, expected %0d to %0d",
+                                 WINDOW_BANK, age, WINDOW_AGE - 24, KEEP_MIN - SEG_SLACK - 1));
+    end
+    if (batch_status(0) != ST_RETRY || scoreboard.seg_holds(x, s)) begin
+      scoreboard.error($sformatf("bank %0d: the late fill answered %0d and the model installed it (%0d), expected retry and nothing",
+                                 WINDOW_BANK, batch_status(0), scoreboard.seg_holds(x, s)));
+    end
+
+    // every kept segment hits
+    t0 = cycle;
+    batch.delete();
+    for (int q = 0; q < SEG_ENTRIES; q++) begin
+      batch_add(q, scoreboard.hole_ea(q, seg_in_bank(q, WINDOW_BANK)));
+    end
+    batch_run(3000);
+    for (int q = 0; q < SEG_ENTRIES; q++) begin
+      if (segment_walked_since(q, seg_in_bank(q, WINDOW_BANK), t0)) begin
+        scoreboard.error($sformatf("bank %0d: the segment of process %0d was replaced by a fill %0d cycles after the first of %0d kept fills",
+                                   WINDOW_BANK, q, age, SEG_ENTRIES));
+      end
+    end
+    progress($sformatf("bank %0d: a fill %0d cycles after the first of %0d kept fills installed nothing", WINDOW_BANK, age,
+                       SEG_ENTRIES));
+  endtask
+
+  // Run two rounds whose fills are 256 cycles apart modulo 512. A keep counter that wrapped every
+  // 512 cycles would then expire an entry before the late fill of at least one round.
+  task automatic check_keep_window();
+    longint lead;
+    longint first[2];
+
+    quiesce();
+    scoreboard.seg_check = 1;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 4;
+
+    // two rounds at different phases of the keep counter
+    lead = 0;
+    keep_window_round(-1, lead, first[0]);
+    keep_window_round(first[0], lead, first[1]);
+    if ((first[1] - first[0]) % 512 < 128 || (first[1] - first[0]) % 512 > 384) begin
+      scoreboard.error($sformatf("bank %0d: the second round's fills came %0d cycles after the first's, not near half of 512 apart",
+                                 WINDOW_BANK, first[1] - first[0]));
+    end
+    if (scoreboard.seg_unsure[WINDOW_BANK]) begin
+      scoreboard.error($sformatf("bank %0d: a fill met an entry inside its keep window, so the segment cache was not predicted", WINDOW_BANK));
+    end
+    scoreboard.seg_check = 0;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 30;
+    progress($sformatf("bank %0d: kept entries outlived a fill %0d cycles after theirs in two rounds %0d cycles apart",
+                       WINDOW_BANK, WINDOW_AGE, first[1] - first[0]));
   endtask
 
   // the processes whose segments are moved into one bank
@@ -2040,6 +2202,7 @@
     boot(32);
     check_segment_replacement();
     check_segment_keeping();
+    check_keep_window();
     check_page_replacement();
     check_probe_behind_sweep();
     lkp_procs.delete();

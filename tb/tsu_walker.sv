@@ -43,8 +43,9 @@ module tsu_walker (
   longint       held_seen;
   logic [63:0]  last_walk;
 
-  // last launch of a segment walk, by LPID, PID and ESID
+  // last launch and last refill of a segment walk, by LPID, PID and ESID
   longint       segment_walk_t[logic [43:0]];
+  longint       segment_fill_t[logic [43:0]];
 
   initial begin
     req_ready_pct = 100;
@@ -122,6 +123,9 @@ module tsu_walker (
           scoreboard.drops_sent++;
         end else begin
           in_flight[walk_fill_data[3:0]] = 0;
+          if (kind_of[walk_fill_data[3:0]]) begin
+            segment_fill_t[walk_of[walk_fill_data[3:0]][48:5]] = scoreboard.now;
+          end
           if (walk_fill_data[4] && !walk_fill_data[5] && walk_fill_data[7:6] != 2'd3) begin
             scoreboard.seg_fill(walk_of[walk_fill_data[3:0]][12:5], walk_of[walk_fill_data[3:0]][28:13],
                                 walk_of[walk_fill_data[3:0]][48:29]);
