@@ -1516,6 +1516,118 @@
     ecc_lookup(p, array_ea(p, s, 13, 3), way0_single, -1, 0, "set 13, three bad tag words in turn");
   endtask
 
+  // bank of the sweep behind held reads, its two sets with two errors each, the set of the swept
+  // page, the number of offsets of the sweep behind the first of the two reads, and the offset
+  // whose sweep starts as the reads' reports begin to hold the bank's reads
+  localparam int HOLD_BANK      = 5;
+  localparam int HOLD_SETS[2]   = '{30, 32};
+  localparam int HOLD_SWEPT_SET = 60;
+  localparam int HOLD_OFFSETS   = 8;
+  localparam int HOLD_MEET      = 3;
+
+  // Two lookups of one process that each find a bad tag word and a data error hold their bank's
+  // reads for three cycles while the second one's reports wait, and a process sweep of another
+  // process follows them at each offset in turn. A lookup of the swept process follows the sweep
+  // by two cycles and so reaches the bank after it: the sweep's start clears the segment before
+  // the lookup reads the segment cache, so the lookup gets retry at every offset. At one offset
+  // the sweep starts just as the hold begins and the lookup takes the sweep's first lookup cycle,
+  // ahead of its first set.
+  task automatic check_sweep_behind_reports();
+    int          p;
+    int          q;
+    int          sp;
+    int          sq;
+    int          tries;
+    int          way3_single[4];
+    int          placed;
+    longint      latency;
+    longint      idx;
+    longint      offset;
+    longint      behind;
+    logic [1:0]  status;
+    logic [47:0] swept_ea;
+    logic [95:0] reads[2];
+    logic [95:0] swept;
+
+    way3_single = '{0, 0, 0, 1};
+    p = 5;
+    q = 6;
+    sp = seg_in_bank(p, HOLD_BANK);
+    sq = seg_in_bank(q, HOLD_BANK);
+    scoreboard.os_remap_segment_array(p, sp);
+    scoreboard.os_remap_segment_array(q, sq);
+    swept_ea = array_ea(p, sp, HOLD_SWEPT_SET, 0);
+
+    // ways 0 to 2 of both sets, way 0 with a data error that stays stored
+    lookup_once(scoreboard.proc_lpid[q], scoreboard.proc_pid[q], scoreboard.hole_ea(q, sq), 191, status, latency);
+    lookup_once(scoreboard.proc_lpid[q], scoreboard.proc_pid[q], scoreboard.hole_ea(q, sq), 191, status, latency);
+    foreach (HOLD_SETS[i]) begin
+      ecc_install(q, array_ea(q, sq, HOLD_SETS[i], 0), 32'h0000_0001);
+      lookup_until_hit(q, array_ea(q, sq, HOLD_SETS[i], 1), 190, 1, tries, latency);
+      lookup_until_hit(q, array_ea(q, sq, HOLD_SETS[i], 2), 190, 1, tries, latency);
+    end
+
+    placed = 0;
+    for (int round = 0; round < HOLD_OFFSETS; round++) begin
+
+      // a bad tag word in way 3 of both sets, and the swept page in the bank
+      foreach (HOLD_SETS[i]) begin
+        ecc_install(q, array_ea(q, sq, HOLD_SETS[i], 3), 32'h0000_0011);
+      end
+      lookup_until_hit(p, swept_ea, 190, 4, tries, latency);
+      cycles(20);
+
+      // the two reads, the sweep, and two cycles later the swept process's lookup
+      // A lookup that reaches the bank with a sweep that waiting reports hold may go first once it
+      // has waited three cycles, so the lookup must reach the bank after the sweep to be behind it.
+      foreach (HOLD_SETS[i]) begin
+        reads[i] = {16'd0, array_ea(q, sq, HOLD_SETS[i], 0), scoreboard.proc_pid[q], scoreboard.proc_lpid[q], 8'(180 + i)};
+        scoreboard.lres[180 + i].seen = 0;
+        lkp_tx.push_back(reads[i]);
+      end
+      repeat (round) @(posedge clk);
+      idx = next_fab_index();
+      fab_send(scoreboard.fab_command(OP_PROCESS, p, 2'd0, 48'd0, 0));
+      cycles(2);
+      swept = {16'd0, swept_ea, scoreboard.proc_pid[p], scoreboard.proc_lpid[p], 8'd182};
+      scoreboard.lres[182].seen = 0;
+      lkp_tx.push_back(swept);
+      while (!(scoreboard.lres[180].seen && scoreboard.lres[181].seen && scoreboard.lres[182].seen)
+             || scoreboard.lkp[182].busy || id_queued(182)) begin
+        @(posedge clk);
+      end
+      wait_fabric(2000);
+
+      // both reads hit with a corrected data error and report way 3's tag word first
+      foreach (HOLD_SETS[i]) begin
+        if (scoreboard.lres[180 + i].status != ST_HIT) begin
+          scoreboard.error($sformatf("bank %0d set %0d: lookup with a corrected data error answered %0d, expected a hit",
+                                     HOLD_BANK, HOLD_SETS[i], scoreboard.lres[180 + i].status));
+        end
+        scoreboard.ecc_read(HOLD_BANK, HOLD_SETS[i], way3_single, 0, 1);
+      end
+
+      offset = scoreboard.fab_acc_time[idx] - scoreboard.lres[180].accept_t;
+      behind = scoreboard.lres[182].accept_t - scoreboard.fab_acc_time[idx];
+      if (offset == HOLD_MEET && behind == 2) begin
+        placed++;
+      end
+      if (behind < 2) begin
+        scoreboard.error($sformatf("bank %0d: the swept process's lookup was accepted %0d cycles after the sweep, expected 2",
+                                   HOLD_BANK, behind));
+      end else if (scoreboard.lres[182].status != ST_RETRY) begin
+        scoreboard.error($sformatf("bank %0d: lookup %0d cycles behind a process sweep of its process, %0d cycles behind two reads with ECC errors, answered %0d, expected retry",
+                                   HOLD_BANK, behind, offset, scoreboard.lres[182].status));
+      end
+      progress($sformatf("bank %0d: sweep %0d cycles behind two reads with ECC errors; the swept lookup %0d cycles behind it answered %0d",
+                         HOLD_BANK, offset, behind, scoreboard.lres[182].status));
+    end
+    if (placed == 0) begin
+      scoreboard.error($sformatf("bank %0d: no sweep was accepted %0d cycles after the first of the two reads with its lookup 2 cycles behind",
+                                 HOLD_BANK, HOLD_MEET));
+    end
+  endtask
+
   // sets of bank 0 that each hold a single data error in way 0 and a bad tag word in way 3
   localparam int STORE_BANK    = 0;
   localparam int STORE_SETS[8] = '{40, 42, 44, 46, 48, 50, 52, 54};
@@ -1716,6 +1828,7 @@
     check_ecc_store();
     check_ecc_chain();
     check_ecc_reads();
+    check_sweep_behind_reports();
     foreach (ECC_SETS[i]) begin
       used_set[ECC_BANK][ECC_SETS[i]] = 1;
     end
@@ -1728,6 +1841,10 @@
     foreach (CHAIN_PROBE_SETS[i]) begin
       used_set[STORE_BANK][CHAIN_PROBE_SETS[i]] = 1;
     end
+    foreach (HOLD_SETS[i]) begin
+      used_set[HOLD_BANK][HOLD_SETS[i]] = 1;
+    end
+    used_set[HOLD_BANK][HOLD_SWEPT_SET] = 1;
 
     // one error of each kind in every bank, each in a set of its own so the fill takes way 0
     for (int b = 0; b < NBANK; b++) begin
