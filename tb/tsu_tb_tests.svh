@@ -548,6 +548,95 @@
                        WINDOW_BANK, WINDOW_AGE, first[1] - first[0]));
   endtask
 
+  // bank of the pointer-wrap check
+  localparam int WRAP_BANK = 7;
+
+  // Fill every entry of WRAP_BANK's segment cache and read each one, then bring in new segments
+  // one at a time, each read as soon as its fill is in, until the replacement pointer has passed
+  // the last entry and moved on to entry 2. No entry is kept when a fill comes, so each fill takes
+  // the pointer's entry; a pointer that ran on past the last entry would name no entry and take
+  // entry 0 again. Every segment is then looked up with the refills held and compared with the
+  // model's segment cache.
+  task automatic check_pointer_wrap();
+    int     start;
+    int     steps;
+    int     q;
+    int     s;
+    longint t0;
+    bit     held[NCTX];
+
+    quiesce();
+    scoreboard.seg_check = 1;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 4;
+    for (int p = 0; p < 5; p++) begin
+      inv_partition(p);
+    end
+    wait_fabric(5000);
+
+    // every entry filled, then read so that none is kept
+    batch.delete();
+    for (int p = 0; p < SEG_ENTRIES; p++) begin
+      batch_add(p, scoreboard.hole_ea(p, seg_in_bank(p, WRAP_BANK)));
+    end
+    batch_run(3000);
+    batch_run(3000);
+    start = scoreboard.seg_pointer[WRAP_BANK];
+    progress($sformatf("bank %0d: %0d segment-cache entries filled and read, pointer at entry %0d", WRAP_BANK, SEG_ENTRIES, start));
+
+    // new segments until the pointer has wrapped and reached entry 2
+    steps = SEG_ENTRIES - start + 2;
+    for (int step = 0; step < steps; step++) begin
+      q = -1;
+      for (int p = 0; p < NCTX && q < 0; p++) begin
+        if (!scoreboard.seg_holds(p, seg_in_bank(p, WRAP_BANK))) begin
+          q = p;
+        end
+      end
+      batch.delete();
+      batch_add(q, scoreboard.hole_ea(q, seg_in_bank(q, WRAP_BANK)));
+      batch_run(2000);
+      if (batch_status(0) != ST_RETRY) begin
+        scoreboard.error($sformatf("bank %0d: first lookup of the segment of process %0d answered %0d, expected retry",
+                                   WRAP_BANK, q, batch_status(0)));
+      end
+      batch_run(2000);
+    end
+    if (scoreboard.seg_pointer[WRAP_BANK] != 2) begin
+      scoreboard.error($sformatf("bank %0d: the model's pointer is at entry %0d after %0d replacements from entry %0d, expected 2",
+                                 WRAP_BANK, scoreboard.seg_pointer[WRAP_BANK], steps, start));
+    end
+    progress($sformatf("bank %0d: %0d replacements moved the pointer from entry %0d past the last entry to entry %0d",
+                       WRAP_BANK, steps, start, scoreboard.seg_pointer[WRAP_BANK]));
+
+    // every segment against the model, with the refills held
+    u_walker.hold_segments = 1;
+    batch.delete();
+    for (int p = 0; p < NCTX; p++) begin
+      held[p] = scoreboard.seg_holds(p, seg_in_bank(p, WRAP_BANK));
+      batch_add(p, scoreboard.hole_ea(p, seg_in_bank(p, WRAP_BANK)));
+    end
+    t0 = cycle;
+    batch_send();
+    wait_held_only(3000);
+    for (int p = 0; p < NCTX; p++) begin
+      s = seg_in_bank(p, WRAP_BANK);
+      if (segment_walked_since(p, s, t0) == held[p]) begin
+        scoreboard.error($sformatf("bank %0d, after the pointer wrapped: the segment of process %0d %s", WRAP_BANK, p,
+                                   walk_verdict(!held[p])));
+      end
+    end
+    u_walker.hold_segments = 0;
+    batch_wait(3000);
+    if (scoreboard.seg_unsure[WRAP_BANK]) begin
+      scoreboard.error($sformatf("bank %0d: a fill met an entry inside its keep window, so the segment cache was not predicted", WRAP_BANK));
+    end
+    scoreboard.seg_check = 0;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 30;
+    progress($sformatf("bank %0d: segment cache held what the model predicted after the pointer wrapped", WRAP_BANK));
+  endtask
+
   // the processes whose segments are moved into one bank
   localparam int CROWD_FIRST = 16;
 
@@ -2320,6 +2409,7 @@
     check_segment_replacement();
     check_segment_keeping();
     check_keep_window();
+    check_pointer_wrap();
     check_page_replacement();
     check_probe_behind_sweep();
     lkp_procs.delete();
