@@ -2738,6 +2738,67 @@
   // ---------------------------------------------------------------
   // ordering cases
 
+  // A by-page invalidation of a page and a lookup of the same page one cycle behind it, in every
+  // bank after the bank has been idle: the command goes first, so the lookup reads the set after
+  // the probe has cleared the page and walks again. A lookup two cycles behind is checked the same
+  // way. The lookup path reaches a bank one cycle sooner than the command path, so the lookup one
+  // cycle behind meets the probe in the bank's arbiter.
+  task automatic check_lookup_behind_probe();
+    int          p;
+    int          s;
+    int          k;
+    int          tries;
+    int          met;
+    longint      latency;
+    longint      idx;
+    longint      walks;
+    longint      behind;
+    logic [47:0] ea;
+
+    met = 0;
+    for (int b = 0; b < NBANK; b++) begin
+      for (int gap = 1; gap <= 2; gap++) begin
+        p = 16 + b;
+        s = seg_in_bank(p, b);
+        k = mapped_slot(p, s);
+        if (k < 0) begin
+          scoreboard.error($sformatf("process %0d has no mapped page in its segment of bank %0d", p, b));
+          continue;
+        end
+        ea = scoreboard.slot_ea(p, s, k);
+        lookup_until_hit(p, ea, 208, 4, tries, latency);
+        cycles(20);
+
+        // the invalidation, then the lookup
+        walks = u_walker.launched;
+        idx = next_fab_index();
+        fab_send(scoreboard.fab_command(OP_PAGE, p, scoreboard.seg_psize[p][s], ea, 0));
+        cycles(gap);
+        scoreboard.lres[209].seen = 0;
+        lkp_tx.push_back({16'd0, ea, scoreboard.proc_pid[p], scoreboard.proc_lpid[p], 8'd209});
+        while (!scoreboard.lres[209].seen || scoreboard.lkp[209].busy || id_queued(209)) begin
+          @(posedge clk);
+        end
+        wait_fabric(2000);
+        behind = scoreboard.lres[209].accept_t - scoreboard.fab_acc_time[idx];
+        if (behind == 1) begin
+          met++;
+        end
+        if (behind < 1) begin
+          scoreboard.error($sformatf("bank %0d: lookup accepted %0d cycles after the by-page invalidation of its page, expected %0d",
+                                     b, behind, gap));
+        end else if (scoreboard.lres[209].status == ST_HIT && u_walker.launched == walks) begin
+          scoreboard.error($sformatf("bank %0d: lookup %0d cycles behind a by-page invalidation of its page hit without a walk",
+                                     b, behind));
+        end
+      end
+    end
+    if (met == 0) begin
+      scoreboard.error("no lookup was accepted one cycle after the by-page invalidation of its page");
+    end
+    progress($sformatf("lookups one and two cycles behind a by-page invalidation of their page walked again in every bank (%0d met the probe)", met));
+  endtask
+
   task automatic test_ordering();
     int          p;
     int          q;
@@ -2758,6 +2819,7 @@
 
     limit_cycles = 100000;
     boot(32);
+    check_lookup_behind_probe();
 
     // a walk in flight when its page is changed and invalidated: the refill is stale, whether it
     // comes after the tlbsync or near the invalidation's issue
