@@ -2398,6 +2398,83 @@
   // ---------------------------------------------------------------
   // a sweep followed by a by-page stream
 
+  // bank of the end-of-sweep lookups, and their offsets from the sweep's acceptance, around the
+  // cycle in which a lookup reaches the bank as the sweep reads its last set
+  localparam int LATE_BANK  = 3;
+  localparam int LATE_FIRST = 124;
+  localparam int LATE_LAST  = 136;
+
+  // A partition sweep alone, and one lookup that hits, accepted at each offset in turn around the
+  // sweep's end. During the sweep the lookup waits for one of the cycles in four that lookups get,
+  // so it is answered before the sweep; once the sweep has read its last set, a waiting lookup takes
+  // the next cycle, so it is answered at most one cycle after the sweep, or as soon as an idle bank
+  // would answer it.
+  task automatic check_lookup_after_sweep();
+    int          p;
+    int          s;
+    int          k;
+    int          tries;
+    int          late;
+    longint      idle;
+    longint      latency;
+    longint      idx;
+    longint      offset;
+    longint      after_sweep;
+    logic [1:0]  status;
+    logic [47:0] ea;
+
+    quiesce();
+    fab_rsp_ready_pct = 100;
+    lkp_rsp_ready_pct = 100;
+    p = 1;
+    s = seg_in_bank(p, LATE_BANK);
+    k = mapped_slot(p, s);
+    if (k < 0) begin
+      scoreboard.error($sformatf("process %0d has no mapped page in its segment of bank %0d", p, LATE_BANK));
+      return;
+    end
+    ea = scoreboard.slot_ea(p, s, k);
+    lookup_until_hit(p, ea, 240, 4, tries, latency);
+    cycles(20);
+    lookup_once(scoreboard.proc_lpid[p], scoreboard.proc_pid[p], ea, 241, status, idle);
+
+    late = 0;
+    for (int n = LATE_FIRST; n <= LATE_LAST; n++) begin
+      cycles(20);
+
+      // a partition sweep of another LPID, then the lookup
+      idx = next_fab_index();
+      fab_send(scoreboard.fab_command(OP_PARTITION, 0, 2'd0, 48'd0, 0));
+      cycles(n);
+      scoreboard.lres[242].seen = 0;
+      lkp_tx.push_back({16'd0, ea, scoreboard.proc_pid[p], scoreboard.proc_lpid[p], 8'd242});
+      while (!scoreboard.lres[242].seen || scoreboard.lkp[242].busy || id_queued(242)) begin
+        @(posedge clk);
+      end
+      wait_fabric(2000);
+
+      offset = scoreboard.lres[242].accept_t - scoreboard.fab_acc_time[idx];
+      latency = scoreboard.lres[242].rsp_t - scoreboard.lres[242].accept_t;
+      after_sweep = scoreboard.lres[242].rsp_t - scoreboard.fab_rsp_time[idx];
+      if (after_sweep > 0) begin
+        late++;
+      end
+      if (scoreboard.lres[242].status != ST_HIT) begin
+        scoreboard.error($sformatf("bank %0d: lookup %0d cycles after a partition sweep of another LPID answered %0d, expected a hit",
+                                   LATE_BANK, offset, scoreboard.lres[242].status));
+      end else if (after_sweep > 1 && latency > idle) begin
+        scoreboard.error($sformatf("bank %0d: lookup %0d cycles after a partition sweep answered %0d cycles after it in %0d cycles, expected at most 1 after it or %0d in all",
+                                   LATE_BANK, offset, after_sweep, latency, idle));
+      end
+    end
+    if (late == 0 || late > LATE_LAST - LATE_FIRST) begin
+      scoreboard.error($sformatf("bank %0d: %0d of %0d lookups were answered after the sweep, so the offsets missed the sweep's end",
+                                 LATE_BANK, late, LATE_LAST - LATE_FIRST + 1));
+    end
+    progress($sformatf("bank %0d: lookups around a sweep's end answered at most one cycle after it or at the idle latency of %0d cycles",
+                       LATE_BANK, idle));
+  endtask
+
   task automatic test_sweep_stream();
     int     p;
     int     s;
@@ -2454,6 +2531,7 @@
                          round, scoreboard.fab_rsp_time[idx] - scoreboard.fab_acc_time[idx], fab_stall_cycles - stall_before));
     end
     check_sweep_bound();
+    check_lookup_after_sweep();
     check_segment_progress();
     finish_run();
     check_banks();
