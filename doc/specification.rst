@@ -364,7 +364,8 @@ and ``ack_credit`` is sent when a command leaves its queue. An
 empty queue passes its input register straight to arbitration.
 
 The arbiter grants the SRAM port in stage G. Commands in order have
-priority, except that during a sweep a waiting lookup gets one cycle in
+priority, except that a lookup that has waited three cycles goes ahead of
+the next command, and during a sweep a waiting lookup gets one cycle in
 four. A lookup with a segment miss needs no SRAM cycle. A fill holds the
 port for three cycles (it reads the set's tags, chooses a way and writes),
 and no read is granted while a fill's write is pending or while a read's
@@ -1081,7 +1082,9 @@ named by their plusargs.
    * - ``+test=ecc``
      - single and double errors injected in tag and data words, counters
        and log; a read that finds a bad tag word and a data error in the
-       hit's word, with both reports counted and the log holding the last
+       hit's word, with both reports counted and the log holding the last;
+       a process sweep whose start meets reads held by ECC reports, with a
+       lookup of the swept process two cycles behind it, which must retry
    * - ``+test=axi_rewrite``
      - context rewrites under lookup traffic and fabric invalidations of
        the old context; a lookup of the old context held by its walk while
@@ -1093,7 +1096,9 @@ named by their plusargs.
        PLRU order and the clearing of every way in every set of every bank,
        a by-page invalidation queued behind a sweep in a busy bank, and 40
        and then 32 segments of one bank looked up again after each retry,
-       every one of which must finish
+       every one of which must finish; every kept segment still held by a
+       fill late in its keep window; a bank's pointer run past its last
+       entry; a lookup arriving as a lone sweep reads its last set
    * - ``+test=sync_stall``
      - tlbsync with slow cores and a stalled South response port; the
        ring's stop at 15 owed invalidations for each core, enabled and
@@ -1101,7 +1106,9 @@ named by their plusargs.
        it; lookup hits that reach the hub just before a tlbsync's last core
        acknowledgment
    * - ``+test=ordering``
-     - the counterexamples of the Murphi models as directed cases
+     - the counterexamples of the Murphi models as directed cases, and a
+       lookup one and two cycles behind a by-page invalidation of its page
+       in every bank, which must walk again
    * - ``+test=rate``
      - a lookup offered in every cycle, all hits, to the eight banks in
        turn, to two banks in turn and to one bank

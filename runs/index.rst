@@ -711,6 +711,26 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R72
+     - ``tsu_top``
+     - 5a2f260
+     - function run: bench, coverage and mutants with the segment-cache checks
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R75
+     - both
+     - 01802de
+     - function runs with the checks for the last survivors
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -744,7 +764,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R64_make_signoff_release.rst``, ``R65_ci_dry_run.rst``,
 ``R66_release_1_0.rst``, ``R67_mended_rtl_layout.rst``,
 ``R68_ci_dry_run.rst``, ``R69_top_reworked_hub.rst``,
-``R70_ci_dry_run.rst`` and ``R71_project_checks_bank.rst``. R02 was the first placement of
+``R70_ci_dry_run.rst``, ``R71_project_checks_bank.rst``,
+``R72_function_top_segment_checks.rst`` and
+``R75_function_runs_survivors.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

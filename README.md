@@ -55,11 +55,11 @@ commit a4a6ed6 (below).
 | bank utilization | 52% routed | 52.9% | R67 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
 | scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top (release 1.0) 128 chains of 100 to 353, not yet on the current RTL | R71, R60 |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, bank 100% and 100% | R70 |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, bank 100% and 100% | R75 |
 | SLVT | at most 28% of cells | bank 1.1% on its final database; top (release 1.0) 2.2% | R71, R60 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 24.2 mW, 0.23%, passed | R67 |
 | top power and IR drop | 2.5% of the rail, fed at the bump sites | release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed; not yet on the current RTL | R60 |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 19, top 26 and 19 | R70 |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 20, bank 29 and 19 | R75 |
 | protocol models | under five minutes each | 111 s and 147 s, no error (not run again since the report hold) | R11 |
 | `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | release 1.0: 5 h 36 min, SIGNOFF PASS at both levels, every project check passing, the time not met; not yet run on the current RTL (the bank's stages took 1 h 48 min, R67) | R64, R67 |
 | release 1.0 | `signoff run --release` passes at both levels | tsu_bank 29 passed, tsu_top 30 passed, release true (on release 1.0's RTL) | R66 |
@@ -201,14 +201,19 @@ differently; the two latencies do not move. The bench's case for the
 hub's marking of late hits assumes that the marking comes within about
 five cycles of a tlbsync's last core acknowledgment, which the
 specification does not bound; the case checks its own timing and stops if
-it drifts. The top's mutant draw on the current RTL leaves four survivors of 30 and
-one of 20 (R70): an ECC decoder column compare in bank 2, bank 7's segment
-pointer held at 0, a 64 KB page mask in bank 5, bank 5's segment cache
-decoding its sweep start from another issue code, and bank 2's keep
-counter counting by two. The bank's draw leaves three of 30 (the lookup
-wait counter counting while idle, an out-of-range queue index that
-Verilator reads as in range, and the sweep's last step) and one of 20
-that appears equivalent. In release 1.0's draw two mutants survived in
+it drifts. The top's mutant draw on the current RTL leaves two survivors of 30 (R75),
+and the bank's one of 30 and one of 20. Three of them appear to have no effect at
+the ports, and the whole bench passes on a copy of the RTL with each: the top's ECC decoder compare of data column 14 in bank 2
+(fills write only good words, and injection flips only codeword bits 0
+and 1), the top's 64 KB page mask also clearing EPN bits 3:0 in bank 5
+(every tag and key compared in a set agree on those bits), and the bank's
+page fill no longer counting its read as the head command's start (the
+fill's own steps decide the arbiter in those cycles). The fourth, an
+out-of-range index into the bank's lookup queue, is read as in range by
+the simulator of the mutant draw, so no bench run can see it. The
+specification's latency table gives no cycles for a sweep: a lookup
+accepted in the same cycle as a process sweep reaches its bank one cycle
+before the sweep's command, which the interface allows (R75). In release 1.0's draw two mutants survived in
 the bank that no test can reach from the ports (an ECC data bit that the injection cannot flip, and EPN bits that
 every 4 KB tag in a set shares). The cut LEF opens one track pitch around
 each signal pin on M3 and assumes that the bank has no other M3 metal
