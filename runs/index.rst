@@ -721,10 +721,50 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R73
+     - ``tsu_top``
+     - b031a28, early bank views
+     - global placement trials, one taken through the global route
+     - -1.5 ps placed; -142.6 ps routed estimate
+     - -33,355.0 ps routed estimate
+     - +15.0 ps (FF)
+     - 0
+     - none
+     - see its record
+   * - R74
+     - ``tsu_bank``
+     - b031a28
+     - routed and signed off (SIGNOFF PASS)
+     - +17.4 ps
+     - 0
+     - +5.8 ps (FF)
+     - 0
+     - 0
+     - 3,570.8 um2
+   * - R74
+     - ``tsu_top``
+     - 817dd82
+     - global route, stopped
+     - -188.3 ps
+     - -50,061.2 ps
+     - +2.7 ps (FF)
+     - 0
+     - none
+     - see its record
    * - R75
      - both
      - 01802de
      - function runs with the checks for the last survivors
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R76
+     - both
+     - 75db247
+     - CI on a clean checkout
      - none
      - none
      - none
@@ -765,8 +805,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R66_release_1_0.rst``, ``R67_mended_rtl_layout.rst``,
 ``R68_ci_dry_run.rst``, ``R69_top_reworked_hub.rst``,
 ``R70_ci_dry_run.rst``, ``R71_project_checks_bank.rst``,
-``R72_function_top_segment_checks.rst`` and
-``R75_function_runs_survivors.rst``. R02 was the first placement of
+``R72_function_top_segment_checks.rst``,
+``R73_top_placement_trials.rst``, ``R74_layout_both_levels.rst``,
+``R75_function_runs_survivors.rst`` and ``R76_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -782,4 +823,4 @@ to M7 only; ``images/tsu_top_place.png`` is the top's placement of R48,
 and ``images/tsu_top_congestion.png`` the congestion map of R48's global
 route, drawn by ``make track-budget`` (``scripts/congestion_map.py``). ``signoff.csv`` holds the figures
 written by ``signoff run --record``, each level's from its last recording
-run (the top's from R60, the bank's from R67).
+run (the top's from R60, the bank's from R74).

@@ -1,23 +1,23 @@
 name,figure,value
-tsu_bank,bench_inv_interval_cycles,1.392
+tsu_bank,bench_inv_interval_cycles,1.39
 tsu_bank,bench_inv_latency_cycles,12
 tsu_bank,bench_lookup_latency_cycles,12
 tsu_bank,bench_lookup_rate_one_bank,0.446
 tsu_bank,bench_lookup_rate_spread,1
 tsu_bank,bench_lookup_rate_two_banks,0.89
 tsu_bank,bench_sweep_cycles,140
-tsu_bank,cell_area_um2,3569.94
+tsu_bank,cell_area_um2,3570.79
 tsu_bank,core_area_um2,12294.8
 tsu_bank,die_area_um2,12510.3
 tsu_bank,excepted_endpoints,0
 tsu_bank,exceptions,2
-tsu_bank,hold_slack_ns,0.005477
+tsu_bank,hold_slack_ns,0.005809
 tsu_bank,period_ns,1.176
-tsu_bank,power_mw,24.1978
-tsu_bank,setup_slack_ns,0.013724
+tsu_bank,power_mw,24.1787
+tsu_bank,setup_slack_ns,0.01737
 tsu_bank,synth_cells,18947
 tsu_bank,timed_endpoints,18960
-tsu_bank,wire_length_um,170096
+tsu_bank,wire_length_um,170264
 tsu_top,bench_inv_interval_cycles,1.392
 tsu_top,bench_inv_latency_cycles,12
 tsu_top,bench_lookup_latency_cycles,12

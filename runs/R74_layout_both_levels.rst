@@ -1,0 +1,98 @@
+R74 both levels laid out again, the bank signed off
+===================================================
+
+Both levels from their sources on a new machine, at b031a28 for the bank
+and 817dd82 for the top (the RTL of c8b5fb9; the top's global placement
+stopped at an overflow of 0.25 with two reweights, R73).
+
+Bank
+----
+
+``make bank-built`` ran from 02:56:40 to about 04:45 (1 h 49 min), its
+detailed routing and routed ECO on fourteen threads, beside R73's
+trials. The routers again stalled on the six gap-obstruction markers
+that the finish stage takes out. Then::
+
+    signoff run signoff/tsu_bank.toml -j 7 --record --out build/signoff/tsu_bank
+    SIGNOFF PASS tsu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+in 14 min, its figures written to ``runs/signoff.csv``. The inputs are
+those of R67, but the layout is not the same database: the figures moved
+a little.
+
+=====================================  ==============  ==============
+figure                                 R67             R74
+=====================================  ==============  ==============
+setup slack, func SS                   +13.7 ps        +17.4 ps
+hold slack, func FF                    +5.5 ps         +5.8 ps
+cell area                              3,569.9 um2     3,570.8 um2
+placed cells                           22,842          22,866
+utilization                            52.9%           52.9%
+wire length                            170,096 um      170,264 um
+power (workload, TT)                   24.20 mW        24.18 mW
+IR drop, VDD / VSS                     0.23%           0.23% / 0.22%
+=====================================  ==============  ==============
+
+The worst setup path is ``u_ctrl/issue_epn[20]`` to a valid-bit clock
+gate (``u_array/g_group[6].u_valid_gate``), and the worst hold path the
+scan path from ``u_read/data_c[187]`` to ``u_read/tag_c[170]`` at FF. DRC, LVS, the router's check, equivalence, the
+gate-level runs and the mutant draw passed (27 of 30 and 19 of 20 with
+the bench of that commit).
+
+Top
+---
+
+``make top-final`` from 04:46, eight threads:
+
+=====================  ============================  ==================
+stage                  setup at SS                   hold
+=====================  ============================  ==================
+placement (ideal)      -19.5 ps, TNS -310.7 ps       -8.9 ps (FF)
+clock tree             -412.5 ps                     -50.8 ps (FF)
+global route           -188.3 ps, TNS -50,061.2 ps   +25.1 ps (SS), +2.7 ps (FF)
+=====================  ============================  ==================
+
+The global route had no overflow. Setup repair met 1,578 failing
+endpoints and left 502; hold was repaired by 2,797 delay cells in four
+passes. The run was stopped at 06:38 as its detailed routing began: with
+this much setup left, a routed ECO of threshold swaps cannot close it.
+No sign-off run was made on this top.
+
+The worst path, as in R73's trial::
+
+    u_inv_ctrl/inv_mask[2] (clock at 543.6 ps)
+    -> hub: the slots' rewrite marks, the merge's pick of the mark
+    -> the answer's data forced to 0 for no-context
+    -> u_lkp_port/lkp_rsp_data[37] (clock at 417.0 ps)               -188.31 ps
+
+Its data take 1,203 ps against 1,128 ps of period less uncertainty and
+setup, and the capture clock is 127 ps earlier than the launch. The
+project's clock report on the two databases:
+
+=========================  =====================  =====================
+clk registers, SS          clock tree (placement  global route (its
+                           estimate)              estimate)
+=========================  =====================  =====================
+tap 0 mean                 483.3 ps               538.0 ps
+tap 1 mean                 482.8 ps               545.9 ps
+tap 2 mean                 481.4 ps               513.1 ps
+tap 3 mean                 494.7 ps               520.4 ps
+tap 4 mean (761 regs)      487.3 ps               439.7 ps
+spread, all                45.7 ps                144.5 ps
+banks' mean internal       -11.2 ps               -13.0 ps
+arrival against the regs'
+=========================  =====================  =====================
+
+So two causes remain. The tree, balanced on the placement estimate,
+falls apart on the global route's: the fifth tap's registers (the lookup
+port's among them) come 74 to 106 ps before the other taps'. And the
+reworked hub's path from the rewrite mark through the merge to the
+lookup port's data is about 75 ps longer than a cycle on this placement.
+
+A trial on R73's global route database (scratch, not in the flow) trimmed
+the tree again on the global route's estimate, with the clock tree
+stage's own trim against the median of all registers, and routed the 275
+new buffers incrementally: setup went from -142.6 to -103.8 ps at SS
+(TNS -32,344 to -20,548 ps), the registers' spread from 117.4 to 61.2
+ps, and hold at FF from +15.0 to -16.2 ps before any repair. The worst
+path stayed the one above.

@@ -28,18 +28,17 @@ plan (`doc/bus_plan.rst`) and the top's track budget
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
-`runs/index.rst`. The bank's layout figures come from R67, which laid it
-out anew from the RTL of 8dbcc6e with the flow of fedf9a5 (its detailed
-routing and ECO on fourteen threads, all else as in release 1.0) and
-signed it off. The top is not yet laid out and signed off on the current
-RTL (c8b5fb9): its rows give release 1.0's signed-off figures (R60, R64)
-beside what the current RTL has reached (R69). RTL freeze is declared at
-commit a4a6ed6 (below).
+`runs/index.rst`. The bank's layout figures come from R74, which laid it
+out again from the RTL of 8dbcc6e (unchanged at c8b5fb9) with its
+detailed routing and ECO on fourteen threads, and signed it off. The top
+is not yet signed off on the current RTL (c8b5fb9): its rows give release
+1.0's signed-off figures (R60, R64) beside what the current RTL has
+reached (R74). RTL freeze is declared at commit a4a6ed6 (below).
 
 | item | target | measured | run |
 |---|---|---|---|
-| core clock, bank | 850 MHz (1.176 ns) at SS | +13.7 ps setup at SS, +5.5 ps hold at FF, routed and signed off (SIGNOFF PASS) | R67 |
-| core clock, top | 850 MHz at SS | current RTL: not yet placed, its global placement diverged (GPL-0305); R67's top (hub of 8dbcc6e): -161.0 ps at global routing, stopped; release 1.0: +15.0 ps setup at SS, +2.2 ps hold at FF, signed off | R69, R67, R60 |
+| core clock, bank | 850 MHz (1.176 ns) at SS | +17.4 ps setup at SS, +5.8 ps hold at FF, routed and signed off (SIGNOFF PASS) | R74 |
+| core clock, top | 850 MHz at SS | current RTL: -19.5 ps placed (ideal clocks), -188.3 ps at global routing, stopped; release 1.0: +15.0 ps setup at SS, +2.2 ps hold at FF, signed off | R74, R60 |
 | port register skew, top | 5% of the period (58.8 ps) | release 1.0: 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed; not yet measured on the current RTL | R60 |
 | clock pin slew, top | 60 ps at TT | release 1.0: 58.2 ps, passed; not yet measured on the current RTL | R60 |
 | top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | release 1.0: 48.5 ps; -9.0 ps; not yet measured on the current RTL | R60 |
@@ -50,18 +49,18 @@ commit a4a6ed6 (below).
 | lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL and with R67's bank netlist (release 1.0: 0.889) | R71 |
 | lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same two (release 1.0: 0.729) | R71 |
 | lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same two, a miss against requirement 1 (release 1.0: 0.334) | R71 |
-| bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,947 cells at synthesis, 22,842 placed, 3,569.9 um2 of cells routed | R67 |
+| bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,947 cells at synthesis, 22,866 placed, 3,570.8 um2 of cells routed | R74 |
 | top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | release 1.0: 39,554 cells at synthesis, 35,925 without buffers and ties; not read on the current RTL | R48 |
-| bank utilization | 52% routed | 52.9% | R67 |
+| bank utilization | 52% routed | 52.9% | R74 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
 | scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top (release 1.0) 128 chains of 100 to 353, not yet on the current RTL | R71, R60 |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, bank 100% and 100% | R75 |
 | SLVT | at most 28% of cells | bank 1.1% on its final database; top (release 1.0) 2.2% | R71, R60 |
-| bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 24.2 mW, 0.23%, passed | R67 |
+| bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 24.2 mW, 0.23%, passed | R74 |
 | top power and IR drop | 2.5% of the rail, fed at the bump sites | release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed; not yet on the current RTL | R60 |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, bank 29 and 19 | R75 |
 | protocol models | under five minutes each | 111 s and 147 s, no error (not run again since the report hold) | R11 |
-| `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | release 1.0: 5 h 36 min, SIGNOFF PASS at both levels, every project check passing, the time not met; not yet run on the current RTL (the bank's stages took 1 h 48 min, R67) | R64, R67 |
+| `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | release 1.0: 5 h 36 min, SIGNOFF PASS at both levels, every project check passing, the time not met; not yet run on the current RTL (the bank's stages took 1 h 49 min, R74) | R64, R74 |
 | release 1.0 | `signoff run --release` passes at both levels | tsu_bank 29 passed, tsu_top 30 passed, release true (on release 1.0's RTL) | R66 |
 
 ## Status
@@ -89,10 +88,11 @@ on the mended one, and the hand-off has gained the top's Liberty views:
 * `make top-views` writes the top's timing model at SS, TT and FF from
   its final database, and the hand-off and its read-back include them.
 
-R67 laid both levels out anew from the mended RTL. The bank passed its
-sign-off run: `SIGNOFF PASS tsu_bank: 29 passed`, setup +13.7 ps at SS,
-hold +5.5 ps at FF, its figures recorded in `runs/signoff.csv`. The top
-did not close: with the hub of 8dbcc6e, whose slots took a lookup in the
+R67 laid both levels out anew from the mended RTL, and R74 again on a
+new machine. The bank passed its sign-off run both times, in R74 with
+`SIGNOFF PASS tsu_bank: 28 passed`, setup +17.4 ps at SS and hold +5.8 ps
+at FF, its figures recorded in `runs/signoff.csv`. The top did not close
+in R67: with the hub of 8dbcc6e, whose slots took a lookup in the
 cycle their response left, its global route missed setup by 161.0 ps at
 SS on the path from walk control's `miss_ready` through the merge and the
 lookup port's arbitration into `lookup_ready` and the slots' clock gates.
@@ -100,10 +100,21 @@ The hub was reworked (c8b5fb9): a bank with no idle slot takes a lookup
 into a slot that holds a hit, whose answer leaves in the same cycle or
 moves to the bank's spare answer register, so `lookup_ready` comes from
 registers, at the same rates. On that RTL the top's global placement
-diverged in its timing-driven pass (R69), so whether the reworked hub
-closes timing is not known yet; the bench, coverage, mutants and CI pass
-on it (R70), as do the latency bounds and lookup rates on the RTL and
-with R67's bank netlist (R71).
+diverged near an overflow of 0.24 (R69). Each pass now stops at 0.25,
+with the nets reweighted for timing at 0.64 and 0.30 so that the second
+reweight comes before the stop (R73), and the top placed at -19.5 ps with
+ideal clocks, but its global route missed setup by 188.3 ps at SS (R74).
+Two causes remain. The top's clock tree is balanced on the placement
+estimate, and on the global route's estimate the registers of the tree's
+fifth tap, which holds the lookup port's registers, arrive 74 to 106 ps
+before the other taps' (spread 144.5 ps, target 80). And the path from
+the hub's rewrite mark through the merge, where a marked answer's data
+are forced to 0, into the lookup port's response registers takes about
+1,200 ps on this placement, 75 ps over the cycle. Trimming the tree again
+on the global route's estimate took a trial from -142.6 to -103.8 ps
+(R74). The bench, coverage, mutants and CI pass on this RTL (R75, R76),
+as do the latency bounds and lookup rates on the RTL and with R67's bank
+netlist (R71).
 
 No ECO script or metal-change patch was written for release 1.0's
 databases: both levels were laid out anew, so none is kept.
@@ -131,9 +142,9 @@ and its core 488.160 x 306.180 um, from the bank's 94.176 x 132.840 um at
 Closed: the specification, the interface and the review table; the two
 Murphi models (on release 1.0's bank pipeline); the whole RTL; the
 self-checking testbench, whose twelve runs pass on the RTL at both
-levels (R70); coverage and mutants at both levels (R70); the latency
+levels (R75); coverage and mutants at both levels (R75); the latency
 bounds and the lookup rates on the RTL; the bank partition, routed to
-GDS with its views and signed off (R67); release 1.0 (R64, R66).
+GDS with its views and signed off (R74); release 1.0 (R64, R66).
 
 Open, in `signoff/pending`: the top's layout and sign-off on the current
 RTL, with flat timing, the budgets at the eight banks, the bus plan
