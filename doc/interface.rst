@@ -478,8 +478,8 @@ handshake, so an access takes a few cycles. Bytes whose ``wstrb`` bit is
      - ``ECC_INJECT``
      - RW
      - 0
-     - bits 1:0: 0 off, 1 single error, 2 double error; bit 4: 1 tag
-       word, 0 data word
+     - bits 1:0: 0 or 3 off, 1 single error, 2 double error; bit 4: 1
+       tag word, 0 data word
    * - 0x010
      - ``ECC_CORRECTED``
      - RW

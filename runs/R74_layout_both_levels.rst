@@ -96,3 +96,19 @@ new buffers incrementally: setup went from -142.6 to -103.8 ps at SS
 (TNS -32,344 to -20,548 ps), the registers' spread from 117.4 to 61.2
 ps, and hold at FF from +15.0 to -16.2 ps before any repair. The worst
 path stayed the one above.
+
+The same trim on this top's own global route database (scratch) took
+setup from -188.3 to -142.8 ps at SS (TNS -50,984 to -29,534 ps in that
+session) and the registers from 424.2-568.7 ps to 506.3-568.7 ps, with
+419 buffers in 261 leaf groups, and left hold at FF at -39.7 ps before
+repair. The worst paths stayed the lookup port's response registers.
+
+In the hub a marked answer is one whose slot was marked by a rewrite
+sweep, or whose context the sweep issued in this very cycle covers
+(``inv_mask`` from invalidation control, selected by each slot's context).
+That second term puts invalidation control's register, each slot's
+context select, the merge's pick and the forcing of every data bit to 0
+in one path. A hit that leaves the merge in the sweep's issue cycle read
+its bank before the sweep, like one already in the South queue, whose
+answer leaves unchanged; a miss leaving in that cycle still needs the
+term, to take the mark to walk control.
