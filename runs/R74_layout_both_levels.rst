@@ -112,3 +112,16 @@ in one path. A hit that leaves the merge in the sweep's issue cycle read
 its bank before the sweep, like one already in the South queue, whose
 answer leaves unchanged; a miss leaving in that cycle still needs the
 term, to take the mark to walk control.
+
+The project checks that need only the bank, on its R74 netlist and
+database, one after another: ``make scan-sim-bank`` (``shift: 12 of 12
+chains passed, 4382 flops on chains of 356 to 366, 0 on no chain``),
+``make bank-utilization`` (52.9%, and the 5% to 10% band failing as it
+should) and ``make latency-bank-netlist`` (the top's RTL with this bank's
+netlist in all eight banks: latencies 12 and 12 cycles, interval 1.39,
+sweep 146 cycles, rates 1.000, 0.890 and 0.446, ``PASS, every figure
+within its bound``). ``make latency-rtl`` at the same commit gave the
+same figures on the RTL, also with a sweep of 146 cycles in the longer
+sweep stream of R75's bench. The bank's SLVT share on its final database
+(``scripts/slvt_share.tcl``, the bank's half of ``make slvt-share``): 281
+SLVT cells of 22,866, 1.2% against 28%.

@@ -42,20 +42,20 @@ reached (R74). RTL freeze is declared at commit a4a6ed6 (below).
 | port register skew, top | 5% of the period (58.8 ps) | release 1.0: 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed; not yet measured on the current RTL | R60 |
 | clock pin slew, top | 60 ps at TT | release 1.0: 58.2 ps, passed; not yet measured on the current RTL | R60 |
 | top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | release 1.0: 48.5 ps; -9.0 ps; not yet measured on the current RTL | R60 |
-| by-page invalidation latency | 14 cycles | 12 cycles on the RTL and on the top's RTL with R67's bank netlist; the top's final netlist not yet | R71 |
-| lookup hit latency | 13 cycles | 12 cycles, on the same two | R71 |
-| by-page invalidation interval | 2 cycles | 1.390 cycles, on the same two | R71 |
-| sweep | 300 cycles | 140 cycles (148 in the sweep stream) | R71 |
-| lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL and with R67's bank netlist (release 1.0: 0.889) | R71 |
-| lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same two (release 1.0: 0.729) | R71 |
-| lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same two, a miss against requirement 1 (release 1.0: 0.334) | R71 |
+| by-page invalidation latency | 14 cycles | 12 cycles on the RTL and on the top's RTL with R74's bank netlist; the top's final netlist not yet | R74 |
+| lookup hit latency | 13 cycles | 12 cycles, on the same two | R74 |
+| by-page invalidation interval | 2 cycles | 1.390 cycles, on the same two | R74 |
+| sweep | 300 cycles | 140 cycles (146 in the sweep stream) | R75, R74 |
+| lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL and with R74's bank netlist (release 1.0: 0.889) | R74 |
+| lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same two (release 1.0: 0.729) | R74 |
+| lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same two, a miss against requirement 1 (release 1.0: 0.334) | R74 |
 | bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,947 cells at synthesis, 22,866 placed, 3,570.8 um2 of cells routed | R74 |
 | top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | release 1.0: 39,554 cells at synthesis, 35,925 without buffers and ties; not read on the current RTL | R48 |
 | bank utilization | 52% routed | 52.9% | R74 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
-| scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top (release 1.0) 128 chains of 100 to 353, not yet on the current RTL | R71, R60 |
+| scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top (release 1.0) 128 chains of 100 to 353, not yet on the current RTL | R74, R60 |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, bank 100% and 100% | R75 |
-| SLVT | at most 28% of cells | bank 1.1% on its final database; top (release 1.0) 2.2% | R71, R60 |
+| SLVT | at most 28% of cells | bank 1.2% on its final database; top (release 1.0) 2.2% | R74, R60 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 24.2 mW, 0.23%, passed | R74 |
 | top power and IR drop | 2.5% of the rail, fed at the bump sites | release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed; not yet on the current RTL | R60 |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, bank 29 and 19 | R75 |
@@ -113,8 +113,8 @@ are forced to 0, into the lookup port's response registers takes about
 1,200 ps on this placement, 75 ps over the cycle. Trimming the tree again
 on the global route's estimate took a trial from -142.6 to -103.8 ps
 (R74). The bench, coverage, mutants and CI pass on this RTL (R75, R76),
-as do the latency bounds and lookup rates on the RTL and with R67's bank
-netlist (R71).
+as do the latency bounds and lookup rates on the RTL and with R74's bank
+netlist (R74).
 
 No ECO script or metal-change patch was written for release 1.0's
 databases: both levels were laid out anew, so none is kept.
