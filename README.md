@@ -110,9 +110,9 @@ fifth tap, which holds the lookup port's registers, arrive 74 to 106 ps
 before the other taps' (spread 144.5 ps, target 80). And the path from
 the hub's rewrite mark through the merge, where a marked answer's data
 are forced to 0, into the lookup port's response registers takes about
-1,200 ps on this placement, 75 ps over the cycle. Trimming the tree again
-on the global route's estimate took a trial from -142.6 to -103.8 ps
-(R74). The bench, coverage, mutants and CI pass on this RTL (R75, R76),
+1,200 ps on this placement, 75 ps over the cycle. In trials, trimming the
+tree again on the global route's estimate took R74's global route from
+-188.3 to -142.8 ps and R73's from -142.6 to -103.8 ps (R74). The bench, coverage, mutants and CI pass on this RTL (R75, R76),
 as do the latency bounds and lookup rates on the RTL and with R74's bank
 netlist (R74).
 
