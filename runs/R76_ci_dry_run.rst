@@ -17,3 +17,6 @@ It passed (exit status 0) in 796 s (13 min 16 s). The lock check reported
 not applicable there, since that clone has no locked limits beside it to
 compare with. The top's survivors are the ECC decoder's column 14 compare in bank
 2 and the 64 KB page mask in bank 5, as in R75.
+
+A second dry run the same way on fe2b5e7 (records, documents and the
+hand-off's bank run names changed since) passed in 823 s (13 min 43 s).
