@@ -125,3 +125,11 @@ same figures on the RTL, also with a sweep of 146 cycles in the longer
 sweep stream of R75's bench. The bank's SLVT share on its final database
 (``scripts/slvt_share.tcl``, the bank's half of ``make slvt-share``): 281
 SLVT cells of 22,866, 1.2% against 28%.
+
+A scratch run of this top's global route stage from its clock tree
+database, with the same trim after the first route and repair and before
+setup repair (780 buffers in 536 leaf groups, registers 536.2 to 584.9 ps
+before setup repair), ended at -147.4 ps setup at SS (TNS -33,399.9 ps,
+464 endpoints after repair), +22.9 ps hold at SS and +15.0 ps at FF, with
+2,664 delay cells. The trim is not in the flow: the hub's marked-answer
+path still misses by about as much as it did.
