@@ -581,7 +581,8 @@ fixed as follows.
      - the lookup gets no-context if it has passed the context table and
        has not yet reached the South queue when the rewrite's sweep is
        issued, whatever its bank or refill returns; a response already in
-       the South queue leaves unchanged
+       the South queue, or a hit that leaves the hub for it in the sweep's
+       issue cycle, leaves unchanged
    * - an AXI context write and fabric invalidations
      - the old context stays matched by invalidations until its sweep is
        acknowledged

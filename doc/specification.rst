@@ -158,8 +158,9 @@ is ordered with the fabric invalidations and takes a sequence number like
 them, but it is not sent to the core ring and gets no fabric response. The
 numbers in fabric responses can therefore skip values. When the sweep is
 issued, it marks every lookup of the old context that has passed the
-context table and not yet reached the South queue, and each marked lookup
-is answered with no-context, as ordering rule 6 describes.
+context table and not yet reached the South queue, except a hit that leaves
+the hub for the South queue in that cycle, and each marked lookup is
+answered with no-context, as ordering rule 6 describes.
 
 Software should not give two valid entries the same LPID and PID. If it
 does, the lower-numbered entry answers lookups and invalidations clear
@@ -647,6 +648,10 @@ are listed in the Interface chapter under Ordering and meeting requests.
      the hub sends a marked hit or miss to the South queue. A marked miss
      in the miss queue launches no walk, and a marked walk's refill
      installs nothing.
+   * A hit that leaves the hub for the South queue in the cycle the sweep is
+     issued is not marked: it read its bank before the sweep, as a response
+     already in the South queue did, and leaves unchanged. A miss that
+     leaves the hub in that cycle takes the mark to walk control.
    * The mark keeps a lookup of the old context from returning the new
      context's translation, even one that reaches its bank after the new
      context's entries have been filled under the same tag.
@@ -655,7 +660,8 @@ are listed in the Interface chapter under Ordering and meeting requests.
    enough. A lookup that passes the table after the write is taken cannot
    match the old entry. A lookup that passed before and left the top's
    tables before the sweep was issued read its bank before then, and so
-   before any entry of the new context was filled. A lookup that is still
+   before any entry of the new context was filled. A hit that has come back
+   to the hub read its bank before the sweep too. A lookup that is still
    live when the sweep is issued is marked, and a no-context answer is
    allowed for it, because its context was rewritten while it was in
    flight.

@@ -186,6 +186,7 @@ module tsu_hub
 
   // spare answer registers, one for each bank
   logic [NUM_BANKS-1:0]             spare_valid;
+  logic [NUM_BANKS-1:0]             spare_marked;
   logic [NUM_BANKS-1:0]             spare_marked_now;
   logic [NUM_BANKS-1:0]             spare_old;
   logic [7:0]                       spare_id [NUM_BANKS];
@@ -214,10 +215,10 @@ module tsu_hub
   logic [7:0]                       spare_pick_id;
   logic [1:0]                       spare_pick_psize;
   logic [PAYLOAD_W-1:0]             spare_pick_data;
-  logic                             spare_pick_marked_now;
+  logic                             spare_pick_marked;
   logic                             spare_pick_old;
   logic                             answer;
-  logic                             answer_marked_now;
+  logic                             answer_marked;
 
   // pick the first request at or after start, else the first one
   function automatic logic [SLOTS-1:0] rotate_pick(input logic [SLOTS-1:0] request, input logic [INDEX_W-1:0] start);
@@ -697,6 +698,7 @@ module tsu_hub
     assign spare_id[b] = id;
     assign spare_psize[b] = psize;
     assign spare_data[b] = data;
+    assign spare_marked[b] = marked;
   end
 
   // merge
@@ -713,13 +715,13 @@ module tsu_hub
     spare_pick_id = '0;
     spare_pick_psize = '0;
     spare_pick_data = '0;
-    spare_pick_marked_now = 1'b0;
+    spare_pick_marked = 1'b0;
     spare_pick_old = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       spare_pick_id = spare_pick_id | (spare_id[b] & {8{spare_grant[b]}});
       spare_pick_psize = spare_pick_psize | (spare_psize[b] & {2{spare_grant[b]}});
       spare_pick_data = spare_pick_data | (spare_data[b] & {PAYLOAD_W{spare_grant[b]}});
-      spare_pick_marked_now = spare_pick_marked_now | (spare_marked_now[b] & spare_grant[b]);
+      spare_pick_marked = spare_pick_marked | (spare_marked[b] & spare_grant[b]);
       spare_pick_old = spare_pick_old | (spare_old[b] & spare_grant[b]);
     end
   end
@@ -759,17 +761,18 @@ module tsu_hub
   end
 
   // hits and marked answers to the lookup port
-  // The route follows the registered mark. A rewrite sweep issued in this
-  // cycle still turns a leaving hit into no-context, and a leaving miss
-  // takes its mark to walk control.
+  // The route and the answer follow the registered mark. A hit that leaves
+  // in the cycle a rewrite sweep is issued read its bank before the sweep,
+  // as one already in the South queue did, and leaves unchanged; a miss
+  // leaving in that cycle takes the sweep's mark to walk control.
   assign pick_answer = pick_hit | pick_marked;
   assign answer = spare_pick | pick_answer;
-  assign answer_marked_now = spare_pick ? spare_pick_marked_now : pick_marked_now;
+  assign answer_marked = spare_pick ? spare_pick_marked : pick_marked;
   assign hub_rsp_valid = answer;
   assign hub_rsp_id = spare_pick ? spare_pick_id : pick_id;
-  assign hub_rsp_status = answer_marked_now ? LKP_NOCONTEXT : LKP_HIT;
-  assign hub_rsp_psize = answer_marked_now ? 2'd0 : spare_pick ? spare_pick_psize : pick_psize;
-  assign {hub_rsp_attr, hub_rsp_rpn} = answer_marked_now ? '0 :
+  assign hub_rsp_status = answer_marked ? LKP_NOCONTEXT : LKP_HIT;
+  assign hub_rsp_psize = answer_marked ? 2'd0 : spare_pick ? spare_pick_psize : pick_psize;
+  assign {hub_rsp_attr, hub_rsp_rpn} = answer_marked ? '0 :
     spare_pick ? spare_pick_data : {pick_word[WORD_W-1:WORD_W-VSID_W], pick_word[LOW_W-1:0]};
   assign hub_rsp_old = spare_pick ? spare_pick_old : pick_old;
 
