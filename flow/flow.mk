@@ -262,7 +262,7 @@ bump-sources: $(TOP)/3_pdn.odb scripts/bump_sources.tcl
 	DATABASE=$(TOP)/3_pdn.odb OUTPUT=signoff/tsu_top_bumps.toml $(STAGE) scripts/bump_sources.tcl
 
 $(TOP)/grt.sum: $(TOP)/7_cts.odb flow/scripts/global_route.tcl flow/scripts/port_buffers.tcl flow/scripts/hold_insert.tcl \
-  sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+  flow/scripts/top_trunk.tcl flow/scripts/top_tree.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(TOP)/8_grt.odb: $(TOP)/grt.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/8_grt.log flow/scripts/global_route.tcl

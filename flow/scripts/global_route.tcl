@@ -100,6 +100,23 @@ global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# The top's tree is balanced on the placement estimate, and on the global
+# route's it spread from 45.7 to 144.5 ps, the lookup port's tap 74 to 106
+# ps before the others (R74). Its early leaf groups are delayed again
+# against the median of all registers on the global route's estimate, and
+# the new buffers routed incrementally, before setup repair: on R74's clock
+# tree database this took the registers' spread from 89.3 to 48.7 ps and
+# the stage's setup from -188.3 to -147.4 ps at SS (R74).
+if {$level eq "tsu_top"} {
+  source $::env(FLOW_DIR)/scripts/scan.tcl
+  source $::env(FLOW_DIR)/scripts/top_trunk.tcl
+  source $::env(FLOW_DIR)/scripts/top_tree.tcl
+  global_route -start_incremental
+  detailed_placement -max_displacement $legal_reach
+  balance_leaves 22.0 all global_routing
+  global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
+}
+
 # The top keeps 40 ps: its detailed route read 69 ps worse than the
 # routed estimate on the worst path, 72 ps of it on the long nets of the
 # spine (R48), and its routed ECO can only swap thresholds, which took

@@ -208,11 +208,13 @@ proc tree_tap_of {inst} {
 }
 
 # {leaf {tap arrivals}}: the slow-corner arrivals in ps of the registers
-# behind each leaf driver of clk. The constraints are read again first,
-# because the timer keeps the clock network from before the tree was built.
-proc tree_leaf_groups {} {
+# behind each leaf driver of clk, on the wires estimated from placement or
+# from the global route (estimate "placement" or "global_routing"). The
+# constraints are read again first, because the timer keeps the clock
+# network from before the tree was built.
+proc tree_leaf_groups {{estimate placement}} {
   read_constraints $::env(SDC_FILE)
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
   set groups {}
   set taps {}
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -251,11 +253,12 @@ proc tree_report {tag groups} {
 }
 
 # Delay each leaf group that is early against the median of its tap, or of
-# the whole clock, by buffers in front of its leaf driver.
-proc balance_leaves {step scope} {
+# the whole clock, by buffers in front of its leaf driver, on the wires
+# estimated from placement or from the global route.
+proc balance_leaves {step scope {estimate placement}} {
   upvar #0 legal_reach legal_reach
   set block [ord::get_db_block]
-  set groups [tree_leaf_groups]
+  set groups [tree_leaf_groups $estimate]
   tree_report "before trimming" $groups
 
   # medians by tap, or of the whole clock
@@ -291,7 +294,7 @@ proc balance_leaves {step scope} {
   }
   detailed_placement -max_displacement $legal_reach
   puts "tree: $lifted early groups delayed by $added buffers against the median of each $scope"
-  tree_report "after trimming" [tree_leaf_groups]
+  tree_report "after trimming" [tree_leaf_groups $estimate]
 }
 
 # Order flops for the scan chains group by group: the groups behind one
