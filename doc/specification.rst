@@ -1093,9 +1093,12 @@ named by their plusargs.
        lookup of the swept process two cycles behind it, which must retry
    * - ``+test=axi_rewrite``
      - context rewrites under lookup traffic and fabric invalidations of
-       the old context; a lookup of the old context held by its walk while
-       the entry is rewritten, its refill raced against the new context's
-       fill of the same page under the same tag
+       the old context; hits held in a bank's four hub entries behind a
+       stalled South port while the entry is rewritten, which must be
+       answered no-context after the South queue's hits; a lookup of the
+       old context held by its walk while the entry is rewritten, its
+       refill raced against the new context's fill of the same page under
+       the same tag
    * - ``+test=sweep_stream``
      - a sweep followed by a stream of by-page invalidations; before it,
        the segment caches' replacement order with kept entries, the tree

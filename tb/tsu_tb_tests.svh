@@ -2086,8 +2086,12 @@
     int          cap;
     int          n;
     int          tries;
+    int          noctx;
+    int          id;
     longint      latency;
     longint      target;
+    longint      last_hit;
+    longint      first_noctx;
     logic [47:0] ea;
     logic [1:0]  resp;
     logic [1:0]  st;
@@ -2136,6 +2140,7 @@
     lkp_rsp_stall = 1;
     cycles(4);
     for (int i = 0; i + 1 < cap; i++) begin
+      scoreboard.lres[141 + i].seen = 0;
       lkp_tx.push_back({16'd0, ea, scoreboard.proc_pid[p], scoreboard.proc_lpid[p], 8'(141 + i)});
     end
     lkp_tx.push_back({16'd0, ea, scoreboard.proc_pid[p], scoreboard.proc_lpid[p], 8'd200});
@@ -2169,8 +2174,39 @@
     if (scoreboard.lres[201].rpn == scoreboard.lres[140].rpn) begin
       scoreboard.error($sformatf("rewrite in flight: context B hit with context A's RPN %h", scoreboard.lres[140].rpn));
     end
-    progress($sformatf("rewrite in flight: %0d lookups of bank %0d held, L answered %0d, B hit RPN %h after %0d tries",
-                       cap, b, st, scoreboard.lres[201].rpn, tries));
+
+    // sort the held lookups' answers
+    noctx = 0;
+    last_hit = -1;
+    first_noctx = -1;
+    for (int i = 0; i + 1 < cap; i++) begin
+      id = 141 + i;
+      if (!scoreboard.lres[id].seen) begin
+        scoreboard.error($sformatf("rewrite in flight: held lookup ID %0d not answered", id));
+      end else if (scoreboard.lres[id].status == ST_NOCTX) begin
+        noctx++;
+        if (first_noctx < 0 || scoreboard.lres[id].rsp_t < first_noctx) begin
+          first_noctx = scoreboard.lres[id].rsp_t;
+        end
+      end else if (scoreboard.lres[id].status == ST_HIT && scoreboard.lres[id].rsp_t > last_hit) begin
+        last_hit = scoreboard.lres[id].rsp_t;
+      end
+    end
+
+    // Expect at least four no-context answers. L waited, so the bank's four hub entries all held
+    // hits when the sweep marked them.
+    if (noctx < 4) begin
+      scoreboard.error($sformatf("rewrite in flight: %0d of %0d held lookups of bank %0d answered no-context, expected at least 4",
+                                 noctx, cap - 1, b));
+    end
+
+    // check the South queue's hits left ahead of the marked answers
+    if (first_noctx >= 0 && last_hit > first_noctx) begin
+      scoreboard.error($sformatf("rewrite in flight: held hit answered at cycle %0d, after a held no-context answer at cycle %0d",
+                                 last_hit, first_noctx));
+    end
+    progress($sformatf("rewrite in flight: %0d lookups of bank %0d held, %0d of %0d again answered no-context, L answered %0d, B hit RPN %h after %0d tries",
+                       cap, b, noctx, cap - 1, st, scoreboard.lres[201].rpn, tries));
 
     // A back in its entry for the random part
     set_context(t, p);
