@@ -771,6 +771,16 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R77
+     - ``tsu_top``
+     - cccdbdd
+     - bench, coverage, mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 16 of 16 tests, mutants 28 of 30
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -807,7 +817,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R70_ci_dry_run.rst``, ``R71_project_checks_bank.rst``,
 ``R72_function_top_segment_checks.rst``,
 ``R73_top_placement_trials.rst``, ``R74_layout_both_levels.rst``,
-``R75_function_runs_survivors.rst`` and ``R76_ci_dry_run.rst``. R02 was the first placement of
+``R75_function_runs_survivors.rst``, ``R76_ci_dry_run.rst`` and
+``R77_function_top_marked_answers.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
