@@ -141,7 +141,7 @@ $(BANK)/cts.sum: $(BANK)/6_place.odb flow/scripts/cts.tcl sdc/tsu_bank_func.sdc 
 $(BANK)/7_cts.odb: $(BANK)/cts.sum
 	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/7_cts.log flow/scripts/cts.tcl
 
-$(BANK)/grt.sum: $(BANK)/7_cts.odb flow/scripts/global_route.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
+$(BANK)/grt.sum: $(BANK)/7_cts.odb flow/scripts/global_route.tcl flow/scripts/grt_layers.tcl flow/scripts/grt_finish.tcl sdc/tsu_bank_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(BANK)/8_grt.odb: $(BANK)/grt.sum
 	$(BANK_ENV) $(BANK_STAGE) -log $(BANK)/8_grt.log flow/scripts/global_route.tcl
@@ -261,11 +261,20 @@ $(TOP)/7_cts.odb: $(TOP)/cts.sum
 bump-sources: $(TOP)/3_pdn.odb scripts/bump_sources.tcl
 	DATABASE=$(TOP)/3_pdn.odb OUTPUT=signoff/tsu_top_bumps.toml $(STAGE) scripts/bump_sources.tcl
 
-$(TOP)/grt.sum: $(TOP)/7_cts.odb flow/scripts/global_route.tcl flow/scripts/port_buffers.tcl flow/scripts/hold_insert.tcl \
+# The top's global route stage ends after setup repair, and its hold
+# repair starts from that database in a stage of its own.
+$(TOP)/grt.sum: $(TOP)/7_cts.odb flow/scripts/global_route.tcl flow/scripts/grt_layers.tcl flow/scripts/port_buffers.tcl \
   flow/scripts/top_trunk.tcl flow/scripts/top_tree.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
-$(TOP)/8_grt.odb: $(TOP)/grt.sum
-	$(TOP_ENV) $(STAGE) -log $(TOP)/8_grt.log flow/scripts/global_route.tcl
+$(TOP)/8_grt_setup.odb: $(TOP)/grt.sum
+	$(TOP_ENV) $(STAGE) -log $(TOP)/8_grt_setup.log flow/scripts/global_route.tcl
+
+$(TOP)/hold.sum: $(TOP)/8_grt_setup.odb flow/scripts/top_hold.tcl flow/scripts/hold_insert.tcl flow/scripts/port_buffers.tcl \
+  flow/scripts/grt_layers.tcl \
+  flow/scripts/grt_finish.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+	$(checksum)
+$(TOP)/8_grt.odb: $(TOP)/hold.sum
+	$(TOP_ENV) $(STAGE) -log $(TOP)/8_grt.log flow/scripts/top_hold.tcl
 
 $(TOP)/route.sum: $(TOP)/8_grt.odb flow/scripts/detail_route.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)

@@ -49,21 +49,8 @@ if {$level eq "tsu_top"} {
   detailed_placement -max_displacement $legal_reach
 }
 
-# route
-# A quarter of each layer's tracks is held back for the detailed router in
-# the bank. At the top, the spine carries every east-west bus on M2, M4 and
-# M6, and over the banks M6 is the only horizontal layer, with the supply's
-# via stacks from M5 to M8 closing it under each M8 strap. With a quarter
-# held back on every layer, the first route left 8,797 gcell edges over
-# capacity there, and the extra passes stalled (R22, R25); with 0.2 on M2
-# and M3, 0.1 on M4 and M5 and none on M6 and M7, it cleared in ten passes.
-if {$level eq "tsu_bank"} {
-  set_global_routing_layer_adjustment M2-$max_layer 0.25
-} else {
-  foreach {layer adjustment} {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.0 M7 0.0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
+# route, with tracks held back for the detailed router
+source $::env(FLOW_DIR)/scripts/grt_layers.tcl
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Mend slew and capacitance, then setup and hold, on the routed estimate.
@@ -132,92 +119,16 @@ if {$level eq "tsu_bank"} {
   repair_timing -hold -hold_margin 10
 }
 # The top is routed in full after setup repair, and its hold cells then
-# incrementally: its incremental route after setup repair once ended with
-# congestion (GRT-0116, R37).
+# incrementally, in a stage of its own from the database written here
+# (``top_hold.tcl``): its incremental route after setup repair once ended
+# with congestion (GRT-0116, R37).
 if {$level eq "tsu_bank"} {
   global_route -start_incremental
   detailed_placement -max_displacement $legal_reach
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+  source $::env(FLOW_DIR)/scripts/grt_finish.tcl
 } else {
   detailed_placement -max_displacement $legal_reach
   write_db $build_dir/8_grt_setup.odb
+  puts "grt: written $build_dir/8_grt_setup.odb"
 }
-
-# Route the top in full, then repair its hold misses by delay cells in
-# front of each endpoint and route only their nets, incrementally: after
-# a full route of the delay cells the route needed about 27 extra
-# iterations (R37), and the incremental form gave -125.0 ps setup and
-# +9.7/-4.2 ps hold (SS/FF) on the same database (R37).
-# At the top, 6,079 endpoints missed hold, most of them scan inputs between
-# registers of different clock gates, and the resizer's first pass of hold
-# repair had not ended after 110 minutes (R28). The delay cells took the
-# misses from 6,016 to 56 in five minutes (R34); on the denser placement
-# of R34 their global route did not clear.
-if {$level eq "tsu_top"} {
-  buffer_port_nets
-  detailed_placement -max_displacement $legal_reach
-  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_timing.rpt -verbose
-
-  # Mend slew once more on the full route: the nets that it and the hold
-  # cells changed had 78 slew misses at the end of this stage, among them
-  # the scan_en net to the scan_out gates, which read 0.401 ns against
-  # 0.32 ns in sign-off (R48, R54). Repair right after a full route, as the
-  # first slew repair of this stage does: after the hold cells' incremental
-  # route it stopped on an inconsistent parasitics state twice, once with
-  # the estimate taken again just before it (EST-0104, R55).
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 30 -cap_margin 20
-  global_route -start_incremental
-  detailed_placement -max_displacement $legal_reach
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design_last.rpt
-
-  # Scan inputs are timed for hold as in shift: from the minimum input
-  # delay of 0 against the mean clock arrival of each chain's clock (the
-  # shift constraints), in place of the functional constraints' false
-  # path. Without it no stage repaired them, and R56's sign-off read
-  # -16.2 ps at FF in shift from scan_in[97] to a lookup port scan input.
-  unset_path_exceptions -hold -from [get_ports scan_in*]
-  set control_chain 127
-  set chain_inputs {}
-  for {set chain 0} {$chain < 128} {incr chain} {
-    if {$chain != $control_chain} { lappend chain_inputs "scan_in\[$chain\]" }
-  }
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $chain_inputs]
-  set_input_delay {*}[at_mean_arrival ctl_clk] -min 0 [get_ports "scan_in\[$control_chain\]"]
-
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  source $::env(FLOW_DIR)/scripts/hold_insert.tcl
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_hold.rpt
-
-
-  # Give back delay cells where setup now fails, a few rounds.
-  for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-    set removed [hold_give_back]
-    global_route -end_incremental -congestion_report_file $reports/congestion_hold_give_back.rpt
-    if {!$removed} break
-  }
-}
-
-# Add diodes where the routed estimate breaks an antenna rule.
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
-
-# reports
-estimate_parasitics -global_routing
-report_design_area
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
-  set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
-  set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-  puts [format "grt: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner $setup $total $hold]
-}
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $reports/grt_slow_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 3 > $reports/grt_fast_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
-
-write_db $build_dir/8_grt.odb
-puts "grt: written $build_dir/8_grt.odb"

@@ -174,7 +174,34 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement -max_displacement $legal_reach
+# Where the delay cells alone find no free sites, the cells around them
+# are freed too, within a few microns of any delay cell, and all of them
+# legalized again: in R78's first global route, 127 delay cells, in
+# chains of five, found no sites within the legalizer's reach.
+if {[catch {detailed_placement -max_displacement $legal_reach} message]} {
+  set window 5000
+  set near {}
+  foreach inst $hold_cells {
+    lassign [$inst getLocation] x y
+    set col [expr {$x / $window}]
+    set row [expr {$y / $window}]
+    foreach dc {-1 0 1} {
+      foreach dr {-1 0 1} {
+        dict set near [expr {$col + $dc}],[expr {$row + $dr}] 1
+      }
+    }
+  }
+  set freed 0
+  foreach inst $held {
+    lassign [$inst getLocation] x y
+    if {[dict exists $near [expr {$x / $window}],[expr {$y / $window}]]} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  puts "hold: the delay cells alone did not legalize ($message); $freed cells near them freed and all legalized again"
+  detailed_placement -max_displacement $legal_reach
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
