@@ -270,7 +270,7 @@ $(TOP)/8_grt_setup.odb: $(TOP)/grt.sum
 	$(TOP_ENV) $(STAGE) -log $(TOP)/8_grt_setup.log flow/scripts/global_route.tcl
 
 $(TOP)/hold.sum: $(TOP)/8_grt_setup.odb flow/scripts/top_hold.tcl flow/scripts/hold_insert.tcl flow/scripts/port_buffers.tcl \
-  flow/scripts/grt_layers.tcl \
+  flow/scripts/grt_layers.tcl flow/scripts/top_trunk.tcl flow/scripts/top_tree.tcl \
   flow/scripts/grt_finish.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 $(TOP)/8_grt.odb: $(TOP)/hold.sum

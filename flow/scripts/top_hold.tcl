@@ -34,6 +34,62 @@ detailed_placement -max_displacement $legal_reach
 source $::env(FLOW_DIR)/scripts/grt_layers.tcl
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_timing.rpt -verbose
 
+# The clock tree again on this route, which detailed routing follows. The
+# global route stage trims the tree on its own route's estimate after
+# incremental routes, and this full route put the registers of tap 2 about
+# 60 ps before those of taps 0 and 1 (tap means 501, 507, 441, 478 and
+# 486 ps at SS), where the stage had them together (registers 485 to 544
+# ps), and its setup repair had counted on that (R78). Each tap that is
+# early against the latest is delayed as a whole, banks included, by
+# buffers in front of its tap buffer, then the early leaf groups are
+# trimmed against the median of all registers, the new buffers routed
+# incrementally, and setup repaired again on this estimate.
+source $::env(FLOW_DIR)/scripts/scan.tcl
+source $::env(FLOW_DIR)/scripts/top_trunk.tcl
+source $::env(FLOW_DIR)/scripts/top_tree.tcl
+proc balance_taps {step} {
+  upvar #0 legal_reach legal_reach
+  set block [ord::get_db_block]
+  set registers {}
+  dict for {leaf entry} [tree_leaf_groups global_routing] {
+    lassign $entry tap arrivals
+    if {$tap eq ""} continue
+    dict lappend registers $tap {*}$arrivals
+  }
+  set means [dict map {tap arrivals} $registers {
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+  }]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {tap mean} $means {
+    set count [expr {int(round(($latest - $mean) / $step))}]
+    puts [format "hold: tap %s, registers at %.1f ps, %.1f ps before the latest tap, %d delay buffers" $tap $mean [expr {$latest - $mean}] $count]
+    set inst [$block findInst clk_tap_$tap]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$inst findITerm A]
+      insert_buffer -net [[$input getNet] getName] -load_pins [list [sta::find_pin clk_tap_$tap/A]] \
+        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_tap_delay_${tap}_$index
+    }
+  }
+  detailed_placement -max_displacement $legal_reach
+}
+global_route -start_incremental
+balance_taps 24.0
+balance_leaves 22.0 all global_routing
+global_route -end_incremental -congestion_report_file $reports/congestion_tap_balance.rpt
+tree_report "after the taps' balance" [tree_leaf_groups global_routing]
+# The tree's measures read the constraints again, which hold scan_en.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 40 -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement -max_displacement $legal_reach
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup_again.rpt
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  puts [format "hold: %s corner after the taps' balance and setup repair, setup WNS %.1f ps, TNS %.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+}
+
 # Mend slew once more on the full route: the nets that it and the hold
 # cells changed had 78 slew misses at the end of this stage, among them
 # the scan_en net to the scan_out gates, which read 0.401 ns against
