@@ -150,3 +150,82 @@ and stopped with 9 markers:
   to M6 at 352.0, 211.3 um, just inside the west edge of the reserved
   sensor site, whose obstructions cover M1 to M6 from (351.768, 189.840)
   to (381.768, 219.840) um. The first route left the same five.
+
+After 321 setup swaps the ECO's own timing read -24.0 ps at SS (TNS
+-480.5 ps, 40 endpoints); 20 hold swaps, one of them in the control
+clock's delay chain, left hold at +6.4 ps at SS and +3.1 ps at FF. The
+worst path runs from walk control's ``queue_valid[0]`` through the hub's
+pick (27 cells, one wire of 118 ps between two of the hub's buffers) to
+``u_lkp_port/lkp_rsp_data[26]``; every cell on it already has the
+fastest threshold, and the capture clock is 83 ps before the launch's.
+Finish and the GDS stream ran at 19:21.
+
+Checks on the final netlist and database
+----------------------------------------
+
+Beside the sign-off run below, one after another:
+
+* ``make latency-top-netlist`` (the top's final netlist with R74's bank
+  netlist in its eight black boxes, no cell delays): latencies 12 and 12
+  cycles, interval 1.397, sweep 140 cycles (147 in the sweep stream),
+  lookup rates 1.000, 0.890 and 0.446, ``PASS, every figure within its
+  bound``.
+* ``make scan-sim-top``: ``shift: 128 of 128 chains passed, 45948 flops
+  on chains of 100 to 366, 0 on no chain``.
+* ``make slvt-share``: the top 3,084 SLVT cells of 55,041 (5.6%), the
+  bank 281 of 22,866 (1.2%), against 28%; the swapped copy failed as it
+  should.
+* ``make bus-plan-check`` on ``final.odb``: ``25 differences, FAILED``.
+  Sixteen are the lookup and response buses' ends, which the plan still
+  draws from the hub before c8b5fb9 (every station a source of each
+  lookup bus and a sink of each response bus; the database has the hub
+  and the lookup port, and the hub alone), and the lookup port's response
+  sources, which since ebee9b9 no longer include invalidation control.
+  Five are repeater counts over the plan's ranges (lookup 3 and 7: 137
+  and 133 buffers against at most 132; response 1 and 5: 150 and 158
+  delay cells against at most 80; acknowledgment 1 and 5: 22 and 17
+  against at most 14), one is command 7 on M2 and M3 in the rows against
+  the plan's M6 and M7, and one is the lookup response's setup, -24.0 ps.
+  The plan was not changed in this run.
+
+Sign-off
+--------
+
+::
+
+    signoff run signoff/tsu_top.toml -j 8 --out build/signoff/tsu_top
+    SIGNOFF FAIL tsu_top (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+from 19:22 in 3,452 s (57 min), beside the checks above and R79; it was
+not recorded. What failed:
+
+* routing, drc and lvs: the router's 9 markers above; the deck, on 314
+  of the die's 1,568 windows, found 2 of "M6 may not bend" and 2 of M6
+  vertical spacing, all at x = 222.1 to 222.3 um, y = 157 to 160 um; LVS
+  traced one short, VSS to ``u_hub/net9675`` on M6.
+* slack: setup -24.0 ps at func SS, the path above, 40 of 24,621
+  endpoints, -480.5 ps in all. Hold was met: +3.1 ps at FF.
+* electrical: 48 pins over the 0.32 ns slew limit at SS (35 at TT, 32
+  at FF), worst ``u_walk_ctrl/_9094_/A`` at 0.371 ns.
+* clocks: clock pin slew 71.3 ps at TT against 60 ps, on 11 of 10,892
+  pins, worst ``u_hub/g_spare[1].data[35]``.
+* levels: the bank's sign-off report predates a change of
+  ``rtl/top/tsu_hub.sv``; the bank's run was made again (below).
+* record: the figures differ from release 1.0's, which
+  ``runs/signoff.csv`` holds for the top (cell area 9,010.5 against
+  7,988.2 um2, power 208.8 against 204.0 mW, setup -24.0 against +15.0
+  ps, 44,954 cells at synthesis against 39,554, 49,914 timed endpoints
+  against 47,482, wire 872,673 against 758,780 um), and the three
+  lookup rates are not in it yet.
+
+It passed lock, size, design, structure, equiv, bench (16 of 16),
+crossings, placement, coverage (99.7% and 99.3%), grid, gatesim (24 of
+24), macros, corners, power (208.8 mW), rtl, mutants, exceptions,
+constrained, sdc, ir (2.13%, 14.9 mV) and goals. Hold: +18.6 ps at SS,
++3.1 ps at FF in func, +6.4 and +3.1 ps in shift; clock skew 73.9 ps,
+port skew 27.3 ps; 55,041 placed cells, 73.2% utilization.
+
+``images/tsu_top_route_r78.png`` is this top's GDS, M1 to M7, drawn by
+``flow/scripts/routed_image.py`` with the width that ``make
+images-routed`` gives it (800 px), from ``build/tsu_top/final.gds``;
+``images/tsu_top_route.png`` stays release 1.0's (R60).

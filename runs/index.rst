@@ -781,6 +781,26 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - 16 of 16 tests, mutants 28 of 30
+   * - R78
+     - ``tsu_top``
+     - f4efb1b
+     - sign-off, failed
+     - -24.0 ps
+     - -480.5 ps
+     - +3.1 ps (FF)
+     - 0
+     - 9 router markers
+     - 3,088 delay cells at global routing
+   * - R79
+     - both
+     - 18ad6fe
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -817,8 +837,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R70_ci_dry_run.rst``, ``R71_project_checks_bank.rst``,
 ``R72_function_top_segment_checks.rst``,
 ``R73_top_placement_trials.rst``, ``R74_layout_both_levels.rst``,
-``R75_function_runs_survivors.rst``, ``R76_ci_dry_run.rst`` and
-``R77_function_top_marked_answers.rst``. R02 was the first placement of
+``R75_function_runs_survivors.rst``, ``R76_ci_dry_run.rst``,
+``R77_function_top_marked_answers.rst``, ``R78_top_hold_stage.rst`` and
+``R79_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -830,7 +851,7 @@ from R07 and R09.
 ``images/tsu_bank_route.png`` is drawn by ``make images-routed``
 (``flow/scripts/routed_image.py``) from the GDS of R20, and
 ``images/tsu_top_route.png`` the same way from the top's GDS of R60, M1
-to M7 only; ``images/tsu_top_place.png`` is the top's placement of R48,
+to M7 only, and ``images/tsu_top_route_r78.png`` from R78's; ``images/tsu_top_place.png`` is the top's placement of R48,
 and ``images/tsu_top_congestion.png`` the congestion map of R48's global
 route, drawn by ``make track-budget`` (``scripts/congestion_map.py``). ``signoff.csv`` holds the figures
 written by ``signoff run --record``, each level's from its last recording

@@ -29,36 +29,36 @@ plan (`doc/bus_plan.rst`) and the top's track budget
 
 Each figure names the run that gave it; the runs are listed in
 `runs/index.rst`. The bank's layout figures come from R74, which laid it
-out again from the RTL of 8dbcc6e (unchanged at c8b5fb9) with its
+out again from the RTL of 8dbcc6e (unchanged since) with its
 detailed routing and ECO on fourteen threads, and signed it off. The top
-is not yet signed off on the current RTL (c8b5fb9): its rows give release
+is not yet signed off on the current RTL (ebee9b9): its rows give release
 1.0's signed-off figures (R60, R64) beside what the current RTL has
-reached (R74). RTL freeze is declared at commit a4a6ed6 (below).
+reached (R78). RTL freeze is declared at commit a4a6ed6 (below).
 
 | item | target | measured | run |
 |---|---|---|---|
 | core clock, bank | 850 MHz (1.176 ns) at SS | +17.4 ps setup at SS, +5.8 ps hold at FF, routed and signed off (SIGNOFF PASS) | R74 |
-| core clock, top | 850 MHz at SS | current RTL: -19.5 ps placed (ideal clocks), -188.3 ps at global routing, stopped; release 1.0: +15.0 ps setup at SS, +2.2 ps hold at FF, signed off | R74, R60 |
-| port register skew, top | 5% of the period (58.8 ps) | release 1.0: 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed; not yet measured on the current RTL | R60 |
-| clock pin slew, top | 60 ps at TT | release 1.0: 58.2 ps, passed; not yet measured on the current RTL | R60 |
+| core clock, top | 850 MHz at SS | current RTL: -39.6 ps placed (ideal clocks), +0.4 ps at global routing, -69.3 ps routed and -24.0 ps after the routed ECO (TNS -480.5 ps), hold +3.1 ps at FF, with 9 router markers left, SIGNOFF FAIL; release 1.0: +15.0 ps setup at SS, +2.2 ps hold at FF, signed off | R78, R60 |
+| port register skew, top | 5% of the period (58.8 ps) | current RTL: 27.3 ps, passed (R78, not signed off); release 1.0: 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed | R78, R60 |
+| clock pin slew, top | 60 ps at TT | current RTL: 71.3 ps on 11 of 10,892 pins (the hub's spare answer registers), failed (R78); release 1.0: 58.2 ps, passed | R78, R60 |
 | top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | release 1.0: 48.5 ps; -9.0 ps; not yet measured on the current RTL | R60 |
-| by-page invalidation latency | 14 cycles | 12 cycles on the RTL and on the top's RTL with R74's bank netlist; the top's final netlist not yet | R74 |
-| lookup hit latency | 13 cycles | 12 cycles, on the same two | R74 |
-| by-page invalidation interval | 2 cycles | 1.390 cycles, on the same two | R74 |
-| sweep | 300 cycles | 140 cycles (146 in the sweep stream) | R75, R74 |
-| lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL and with R74's bank netlist (release 1.0: 0.889) | R74 |
-| lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same two (release 1.0: 0.729) | R74 |
-| lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same two, a miss against requirement 1 (release 1.0: 0.334) | R74 |
+| by-page invalidation latency | 14 cycles | 12 cycles on the RTL, on the top's RTL with R74's bank netlist, and on R78's top netlist (not signed off) with it | R74, R78 |
+| lookup hit latency | 13 cycles | 12 cycles, on the same three | R74, R78 |
+| by-page invalidation interval | 2 cycles | 1.390 cycles on the first two, 1.397 on R78's netlist | R74, R78 |
+| sweep | 300 cycles | 140 cycles (146 in the sweep stream; 147 on R78's netlist) | R75, R74, R78 |
+| lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL, with R74's bank netlist and on R78's top netlist (release 1.0: 0.889) | R74, R78 |
+| lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same three (release 1.0: 0.729) | R74, R78 |
+| lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same three, a miss against requirement 1 (release 1.0: 0.334) | R74, R78 |
 | bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,947 cells at synthesis, 22,866 placed, 3,570.8 um2 of cells routed | R74 |
-| top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | release 1.0: 39,554 cells at synthesis, 35,925 without buffers and ties; not read on the current RTL | R48 |
+| top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | current RTL: 44,954 cells at synthesis, 55,041 placed (R78); release 1.0: 39,554 cells at synthesis, 35,925 without buffers and ties (R48) | R78, R48 |
 | bank utilization | 52% routed | 52.9% | R74 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
-| scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top (release 1.0) 128 chains of 100 to 353, not yet on the current RTL | R74, R60 |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, bank 100% and 100% | R75 |
-| SLVT | at most 28% of cells | bank 1.2% on its final database; top (release 1.0) 2.2% | R74, R60 |
+| scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top 128 chains of 100 to 366 flops, shifted clean on R78's netlist (not signed off) | R74, R78 |
+| coverage | 90% of lines and branches | top 99.7% and 99.3% (R77), bank 100% and 100% (R75) | R77, R75 |
+| SLVT | at most 28% of cells | bank 1.2% on its final database; top 5.6% on R78's (release 1.0: 2.2%) | R74, R78 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 24.2 mW, 0.23%, passed | R74 |
-| top power and IR drop | 2.5% of the rail, fed at the bump sites | release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed; not yet on the current RTL | R60 |
-| mutants | 26 of 30 and 14 of 20 | top 28 and 20, bank 29 and 19 | R75 |
+| top power and IR drop | 2.5% of the rail, fed at the bump sites | current RTL: 208.8 mW, 2.13%, passed (R78, not signed off); release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed | R78, R60 |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 20 (R77), bank 29 and 19 (R75) | R77, R75 |
 | protocol models | under five minutes each | 111 s and 147 s, no error (not run again since the report hold) | R11 |
 | `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | release 1.0: 5 h 36 min, SIGNOFF PASS at both levels, every project check passing, the time not met; not yet run on the current RTL (the bank's stages took 1 h 49 min, R74) | R64, R74 |
 | release 1.0 | `signoff run --release` passes at both levels | tsu_bank 29 passed, tsu_top 30 passed, release true (on release 1.0's RTL) | R66 |
@@ -112,15 +112,44 @@ the hub's rewrite mark through the merge, where a marked answer's data
 are forced to 0, into the lookup port's response registers takes about
 1,200 ps on this placement, 75 ps over the cycle. In trials, trimming the
 tree again on the global route's estimate took R74's global route from
--188.3 to -142.8 ps and R73's from -142.6 to -103.8 ps (R74). The bench, coverage, mutants and CI pass on this RTL (R75, R76),
-as do the latency bounds and lookup rates on the RTL and with R74's bank
-netlist (R74).
+-188.3 to -142.8 ps and R73's from -142.6 to -103.8 ps (R74).
+
+The hub's answers now follow the registered rewrite mark alone
+(ebee9b9): a hit that leaves the merge in a rewrite sweep's issue cycle
+read its bank before the sweep and leaves unchanged, while a miss
+leaving in that cycle still takes the mark to walk control, which takes
+invalidation control's register out of the path into the lookup port's
+data. The bench's `axi_rewrite` run also reads the hits held in the hub
+when a sweep is issued: at least four must answer no-context, and no
+held hit may answer after the first held no-context answer (R77: 7 of
+12). R78 laid the top out again on this RTL. Its global route stage
+trims the tree again on its own estimate before setup repair, and the
+top's hold repair is now a stage of its own from the setup-repaired
+database, which routes in full, delays each clock tap that is early
+against the latest (on that route tap 2's registers came about 60 ps
+before taps 0 and 1), trims the early leaf groups and repairs setup
+again before the delay cells: the global route ended at +0.4 ps setup
+and +15.0 ps hold at FF. Detailed routing stopped after its 21 passes
+with 9 markers, 4 beside the M5 supply strap at x = 222.1 um in the hub
+and 5 of one net at the edge of the reserved sensor site's obstructions,
+and the extracted wires read -69.3 ps at SS, -24.0 ps after 321
+threshold swaps, on the path from walk control's `queue_valid` through
+the hub's pick into the lookup port's response data, whose cells all
+have the fastest threshold already. Its sign-off run failed on those
+markers (routing, DRC, and LVS with one short), on setup, on 48 pins
+over the slew limit, on 71.3 ps of clock pin slew at TT at the hub's
+spare answer registers, and on the record of release 1.0's figures; the
+rest passed, IR drop (2.13%) and power (208.8 mW) among them, and the
+top's final netlist met the latency bounds and lookup rates and shifted
+every scan chain clean (R78). The bench, coverage, mutants
+and CI pass on this RTL (R77, R79), as do the latency bounds and lookup
+rates on the RTL and with R74's bank netlist (R74).
 
 No ECO script or metal-change patch was written for release 1.0's
 databases: both levels were laid out anew, so none is kept.
 
 RTL freeze is declared at commit a4a6ed6, and any later change needs a
-reason from a report, a review or a failing test. Four changes have
+reason from a report, a review or a failing test. Five changes have
 followed. At 5432c66 the bank controller's checks of its own predictions
 wait for the bank's first reset, because the top's gate-level runs stopped
 on them before the top's reset reached the banks (R36, R37, R40). At
@@ -134,7 +163,10 @@ loads and clock gate enables missed by 503.6 ps before repair,
 queue's head missed by 195.3 ps into `walk_req_data`. At 8dbcc6e come the
 three mends above, whose reasons are the failing bench cases, and at
 c8b5fb9 the hub's spare answer registers, whose reason is R67's global
-route (setup -161.0 ps into `lookup_ready` and the slots' clock gates). The
+route (setup -161.0 ps into `lookup_ready` and the slots' clock gates).
+At ebee9b9 the hub's answers follow the registered rewrite mark alone,
+whose reason is R74's global route (setup -188.3 ps from invalidation
+control's `inv_mask` through the merge into the lookup port's data). The
 outline is fixed with the freeze: the top's die is 489.024 x 307.260 um
 and its core 488.160 x 306.180 um, from the bank's 94.176 x 132.840 um at
 52% utilization; the bank's core is 93.312 x 131.760 um.
@@ -147,7 +179,7 @@ bounds and the lookup rates on the RTL; the bank partition, routed to
 GDS with its views and signed off (R74); release 1.0 (R64, R66).
 
 Open, in `signoff/pending`: the top's layout and sign-off on the current
-RTL, with flat timing, the budgets at the eight banks, the bus plan
+RTL (router markers and setup after the routed ECO, R78), with flat timing, the budgets at the eight banks, the bus plan
 check, latency and the lookup rates on the final netlists and the
 hand-off of a routed top with its Liberty views; the top's hold repair
 by more delay cells than the clock tree aimed at; and `make -j2 signoff`
@@ -212,7 +244,7 @@ differently; the two latencies do not move. The bench's case for the
 hub's marking of late hits assumes that the marking comes within about
 five cycles of a tlbsync's last core acknowledgment, which the
 specification does not bound; the case checks its own timing and stops if
-it drifts. The top's mutant draw on the current RTL leaves two survivors of 30 (R75),
+it drifts. The top's mutant draw on the current RTL leaves two survivors of 30 (R75, R77),
 and the bank's one of 30 and one of 20. Three of them appear to have no effect at
 the ports, and the whole bench passes on a copy of the RTL with each: the top's ECC decoder compare of data column 14 in bank 2
 (fills write only good words, and injection flips only codeword bits 0
@@ -235,15 +267,22 @@ tree is balanced on placement estimates: on R60's routed estimate the
 banks' mean internal arrival is 9.0 ps before the top registers' mean at
 SS (R48: banks 0 and 4 were 32 ps after them). The routed ECO
 can only swap thresholds: a miss that needs a buffer or a larger cell
-after detailed routing stays. The control clock is matched to the
+after detailed routing stays. Timing read in the session that made the
+incremental routes of the global route stage differs from a fresh
+session on its database: in R78 the stage had the top's registers at
+485 to 544 ps after its trim and hold misses down to -112.7 ps, where a
+fresh full route of the same database put them at 407 to 524 ps, tap 2
+about 60 ps early, and a fresh session's hold repair read -63.3 ps; the
+hold stage now measures and balances the tree on its own route, and
+the cause of the difference was not found. The control clock is matched to the
 core clock on the placement estimate, and the core clock's tree then
 grows by about 33 ps at SS to the extracted wires while the control
 clock's does not; the routed ECO makes up for it by slower thresholds in
 the control clock's delay chain, which leaves hold from the control leaf
 to `core_state[0]` at +2.2 ps at FF and setup the other way at +20.4 ps
 (R60). Clock pin slew is 58.2 ps at TT against 60 ps (R60). Hold is still
-repaired with 1,999 delay cells at global routing, where the clock tree
-aimed at hundreds. The global route stage reads its constraints before
+repaired with thousands of delay cells at global routing (R78: 3,088),
+where the clock tree aimed at hundreds. The global route stage reads its constraints before
 any parasitics, so its repair counts the port budgets from a register
 other than sign-off's (21 ps apart at SS in R58); the routed ECO and the
 bus plan's facts read the parasitics first.
@@ -260,7 +299,7 @@ of the flow is the only kit used.
 |---|---|
 | `make -j3 test` | what CI runs: lock, design, bench, coverage and mutants at both levels; the bank through placement with its floorplan check; the early sign-off check of both levels; the four-state check and its failing case |
 | `make -j2 signoff` | every level from its sources to GDS, each whole sign-off run, and the project's own checks; hours, outside CI; with -j2 the bank's sign-off run goes beside the top's stages |
-| `make bank-final`, `make top-final` | one level to GDS through tree, global route, route, ECO and finish; each stage restarts only when the content of its inputs changes |
+| `make bank-final`, `make top-final` | one level to GDS through tree, global route (at the top, its hold repair in a stage of its own from the setup-repaired database), route, ECO and finish; each stage restarts only when the content of its inputs changes |
 | `make bank-views` | the bank's LEF and its Liberty at each corner, one session each, from the SDC without driving cells, under a set clock edge and from the extracted SPEF read back; both abstracts get their signal pins cut out of the obstructions |
 | `make top-views` | the top's Liberty at each corner from its final database, two sessions each: the extracted SPEF and the clock pins' edge under sign-off's driving cell, then the model without driving cells under that edge |
 | `make abstract-check-broken` | the abstract checks' failing cases: a moved clock pin, and OpenROAD's abstract with its pins covered |
