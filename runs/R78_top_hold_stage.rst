@@ -229,3 +229,13 @@ port skew 27.3 ps; 55,041 placed cells, 73.2% utilization.
 ``flow/scripts/routed_image.py`` with the width that ``make
 images-routed`` gives it (800 px), from ``build/tsu_top/final.gds``;
 ``images/tsu_top_route.png`` stays release 1.0's (R60).
+
+The bank's sign-off run again, on R74's layout and the RTL of 18ad6fe
+(the bank's RTL unchanged since 8dbcc6e), after the top's run::
+
+    signoff run signoff/tsu_bank.toml -j 7 --out build/signoff/tsu_bank
+    SIGNOFF PASS tsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 939 s, with R74's figures (setup +17.4 ps at SS, hold +5.8 ps at FF,
+3,570.8 um2, 24.18 mW, IR 0.23%) and its record check passing, so the
+top's levels check has a current bank report to read in its next run.
