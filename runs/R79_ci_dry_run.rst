@@ -20,3 +20,7 @@ the same way on 46ef95b, beside R78's first hold stage, passed in 761 s. The sur
 column 14 compare in bank 2 and the 64 KB page mask in bank 5, in the
 bank a constant bit in the command queue's read index and the page
 fill's read counted as the head command's start.
+
+A third dry run the same way on ed8ca4e (R78's records, the README and
+the pending rows changed since), with nothing else running, passed in
+747 s (12 min 27 s).

@@ -317,4 +317,4 @@ of the flow is the only kit used.
 | `make budgets-doc` | the bank's budgets and the measured arrival at each placed instance, `doc/budgets.rst` |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
-and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57, R62, R65).
+and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57, R62, R65, R76, R79).
