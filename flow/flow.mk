@@ -288,10 +288,21 @@ $(TOP)/9_route.spef: $(TOP)/9_route.odb flow/scripts/extract.tcl
 # them on the routed database in a session of its own (eco_apply.tcl).
 $(TOP)/eco.sum: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
-$(TOP)/10_eco.odb: $(TOP)/eco.sum
+$(TOP)/10_eco_swap.odb: $(TOP)/eco.sum
 	rm -f $(TOP)/eco_swaps.tsv
 	$(TOP_ENV) $(STAGE) -log $(TOP)/10_eco.log flow/scripts/eco.tcl
 	$(TOP_ENV) $(STAGE) -log $(TOP)/10_eco_apply.log flow/scripts/eco_apply.tcl
+
+# The changes that need new wires, routed incrementally on the swapped
+# database: launch registers clocked ahead of their leaf trims, clock
+# gates split, cells moved off the sensor site's edge, the supply stacks
+# at the router's last supply markers taken out, and slew repairs.
+$(TOP)/wire.sum: $(TOP)/10_eco_swap.odb $(TOP)/9_route.spef $(TOP)/reports/route_drc.rpt flow/scripts/eco_route.tcl \
+  flow/scripts/eco_common.tcl flow/scripts/grt_layers.tcl flow/scripts/top_trunk.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+	$(checksum)
+$(TOP)/reports/route_drc.rpt: $(TOP)/9_route.odb ;
+$(TOP)/10_eco.odb: $(TOP)/wire.sum
+	$(TOP_ENV) $(ROUTE_STAGE) -log $(TOP)/10_eco_route.log flow/scripts/eco_route.tcl
 
 $(TOP)/finish.sum: $(TOP)/10_eco.odb flow/scripts/finish.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)

@@ -265,5 +265,5 @@ if {[eco_wired_nets $block] != $wired || [llength [$block getInsts]] != $cells} 
   error "eco: $wired routed nets and $cells cells before the swaps, [eco_wired_nets $block] and [llength [$block getInsts]] after"
 }
 puts "eco: $swapped setup, $hold_swapped hold and $chain_swapped delay chain swaps made, $wired routed nets kept"
-write_db $build_dir/10_eco.odb
-puts "eco: written $build_dir/10_eco.odb"
+write_db $build_dir/10_eco_swap.odb
+puts "eco: written $build_dir/10_eco_swap.odb"
