@@ -300,9 +300,21 @@ $(TOP)/10_eco_swap.odb: $(TOP)/eco.sum
 $(TOP)/wire.sum: $(TOP)/10_eco_swap.odb $(TOP)/9_route.spef $(TOP)/reports/route_drc.rpt flow/scripts/eco_route.tcl \
   flow/scripts/eco_common.tcl flow/scripts/grt_layers.tcl flow/scripts/top_trunk.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
 	$(checksum)
+# eco_route.tcl writes 10_eco.odb, kept as 10_eco_route.odb for the last
+# session, which extracts it and repairs setup on it by threshold swaps.
 $(TOP)/reports/route_drc.rpt: $(TOP)/9_route.odb ;
-$(TOP)/10_eco.odb: $(TOP)/wire.sum
+$(TOP)/10_eco_route.odb: $(TOP)/wire.sum
 	$(TOP_ENV) $(ROUTE_STAGE) -log $(TOP)/10_eco_route.log flow/scripts/eco_route.tcl
+	mv $(TOP)/10_eco.odb $@
+
+$(TOP)/eco_final.sum: $(TOP)/10_eco_route.odb flow/scripts/extract.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_common.tcl \
+  flow/scripts/top_trunk.tcl sdc/tsu_top_func.sdc $(PLACE_SCRIPTS) FORCE
+	$(checksum)
+$(TOP)/10_eco.odb: $(TOP)/eco_final.sum
+	DATABASE=$(TOP)/10_eco_route.odb SPEF=$(TOP)/10_eco_route.spef $(TOP_ENV) $(STAGE) -log $(TOP)/extract_eco_route.log flow/scripts/extract.tcl
+	rm -f $(TOP)/eco_final_swaps.tsv
+	STEP=choose $(TOP_ENV) $(STAGE) -log $(TOP)/10_eco_final.log flow/scripts/eco_swap.tcl
+	STEP=apply $(TOP_ENV) $(STAGE) -log $(TOP)/10_eco_final_apply.log flow/scripts/eco_swap.tcl
 
 $(TOP)/finish.sum: $(TOP)/10_eco.odb flow/scripts/finish.tcl $(PLACE_SCRIPTS) FORCE
 	$(checksum)
