@@ -428,9 +428,10 @@ whenever the views change.
 Facts of the routed top
 -----------------------
 
-On the final database of R78 every bus has the plan's ends and stations,
-and no bus has a feedthrough or crosses a bank below M6. The check fails
-on 8 differences:
+On the final database of R82 (R78's layout after the routed ECO with
+new wires) every bus has the plan's ends and stations, no bus has a
+feedthrough or crosses a bank below M6, and every bus meets setup and
+hold. The check fails on 7 differences:
 
 .. list-table::
    :header-rows: 1
@@ -445,10 +446,6 @@ on 8 differences:
    * - layers outside the plan's
      - command 7, M2 and M3 in the rows
      - the pin hops of three buffers
-   * - setup slack negative at SS
-     - ``lkp_rsp``, into the lookup port's stage
-     - -24.0 ps from walk control's ``queue_valid[0]`` to
-       ``lkp_rsp_data[26]``
 
 The widths of these buses are those from which the ranges were derived,
 so the ranges stand and the counts are the layout's. Lookups 3 and 7 have

@@ -22,170 +22,170 @@ the fast corner (FF).
      - 152
      - station 0
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 141
-     - none
+     - M6, M7
+     - BUF 153
+     - 1 on M6, M7
      - none
    * - command 1
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 1 to bank 1 (south edge)
      - 152
      - station 1
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 127
-     - none
+     - M6, M7
+     - BUF 131
+     - 1 on M6, M7
      - none
    * - command 2
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 2 to bank 2 (south edge)
      - 152
      - station 2
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 178
-     - none
+     - M6, M7
+     - BUF 193
+     - 2 on M6, M7
      - none
    * - command 3
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 3 to bank 3 (south edge)
      - 152
      - station 3
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 252
-     - none
+     - M6, M7
+     - BUF 291
+     - 2 on M6, M7
      - none
    * - command 4
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 4 to bank 4 (north edge)
      - 152
      - station 4
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 140
-     - none
+     - M6, M7
+     - BUF 148
+     - 1 on M6, M7
      - none
    * - command 5
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 5 to bank 5 (north edge)
      - 152
      - station 5
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 127
-     - none
+     - M6, M7
+     - BUF 137
+     - 1 on M6, M7
      - none
    * - command 6
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 6 to bank 6 (north edge)
      - 152
      - station 6
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 154
-     - none
+     - M6, M7
+     - BUF 190
+     - 2 on M6, M7
      - none
    * - command 7
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 7 to bank 7 (north edge)
      - 152
      - station 7
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 233
-     - none
+     - M2, M3, M6, M7
+     - BUF 287
+     - 2 on M6, M7
      - none
    * - lookup 0
-     - stations 1 to 7, u_hub, u_lkp_port to station 0 to bank 0 (south edge)
+     - u_hub, u_lkp_port to station 0 to bank 0 (south edge)
      - 44
      - station 0
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - BUF 98
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 130
+     - 6 on M6, M7
      - none
    * - lookup 1
-     - stations 0, 2, 3, 4, 5, 6, 7, u_hub, u_lkp_port to station 1 to bank 1 (south edge)
+     - u_hub, u_lkp_port to station 1 to bank 1 (south edge)
      - 44
      - station 1
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4
-     - BUF 73
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 95
+     - 6 on M6, M7
      - none
    * - lookup 2
-     - stations 0, 1, 3, 4, 5, 6, 7, u_hub, u_lkp_port to station 2 to bank 2 (south edge)
+     - u_hub, u_lkp_port to station 2 to bank 2 (south edge)
      - 44
      - station 2
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - BUF 57, HB 6
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 88, HB 4
+     - 2 on M6, M7
      - none
    * - lookup 3
-     - stations 0, 1, 2, 4, 5, 6, 7, u_hub, u_lkp_port to station 3 to bank 3 (south edge)
+     - u_hub, u_lkp_port to station 3 to bank 3 (south edge)
      - 44
      - station 3
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - BUF 117
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 137
+     - 1 on M6, M7
      - none
    * - lookup 4
-     - stations 0, 1, 2, 3, 5, 6, 7, u_hub, u_lkp_port to station 4 to bank 4 (north edge)
+     - u_hub, u_lkp_port to station 4 to bank 4 (north edge)
      - 44
      - station 4
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - BUF 99
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 131
+     - 6 on M6, M7
      - none
    * - lookup 5
-     - stations 0, 1, 2, 3, 4, 6, 7, u_hub, u_lkp_port to station 5 to bank 5 (north edge)
+     - u_hub, u_lkp_port to station 5 to bank 5 (north edge)
      - 44
      - station 5
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - BUF 61
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 95
+     - 7 on M6, M7
      - none
    * - lookup 6
-     - stations 0, 1, 2, 3, 4, 5, 7, u_hub, u_lkp_port to station 6 to bank 6 (north edge)
+     - u_hub, u_lkp_port to station 6 to bank 6 (north edge)
      - 44
      - station 6
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - BUF 52, HB 9
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 70, HB 4
+     - 2 on M6, M7
      - none
    * - lookup 7
-     - stations 0 to 6, u_hub, u_lkp_port to station 7 to bank 7 (north edge)
+     - u_hub, u_lkp_port to station 7 to bank 7 (north edge)
      - 44
      - station 7
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - BUF 117
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 133
+     - 1 on M6, M7
      - none
    * - reset and settings 0
      - u_axi_regs to station 0 to bank 0 (south edge)
      - 4
      - station 0
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 11, HB 1
+     - BUF 12, HB 1
      - none
      - none
    * - reset and settings 1
      - u_axi_regs to station 1 to bank 1 (south edge)
      - 4
      - station 1
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 8, HB 1
+     - BUF 9
      - none
      - none
    * - reset and settings 2
      - u_axi_regs to station 2 to bank 2 (south edge)
      - 4
      - station 2
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 6, HB 3
+     - BUF 5
      - none
      - none
    * - reset and settings 3
@@ -194,25 +194,25 @@ the fast corner (FF).
      - station 3
      - M2, M3, M4, M5, M6
      - none
-     - HB 4
+     - HB 1
      - none
      - none
    * - reset and settings 4
      - u_axi_regs to station 4 to bank 4 (north edge)
      - 4
      - station 4
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 11
+     - BUF 12, HB 1
      - none
      - none
    * - reset and settings 5
      - u_axi_regs to station 5 to bank 5 (north edge)
      - 4
      - station 5
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 10
+     - BUF 9, HB 1
      - none
      - none
    * - reset and settings 6
@@ -221,16 +221,16 @@ the fast corner (FF).
      - station 6
      - M2, M3, M4, M5, M6
      - none
-     - BUF 5, HB 2
+     - BUF 4, HB 1
      - none
      - none
    * - reset and settings 7
      - u_axi_regs to station 7 to bank 7 (north edge)
      - 4
      - station 7
-     - M2, M3, M4, M5
+     - M2, M3, M4, M5, M6
      - none
-     - HB 4
+     - none
      - none
      - none
 
@@ -247,75 +247,75 @@ the fast corner (FF).
      - nets over banks
      - feedthroughs
    * - response 0
-     - bank 0 (south edge) to station 0 to stations 1 to 7, u_hub, u_lkp_port
+     - bank 0 (south edge) to station 0 to u_hub
      - 80
      - station 0
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5
-     - BUF 32, HB 26
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 27, HB 47
+     - 6 on M6, M7
      - none
    * - response 1
-     - bank 1 (south edge) to station 1 to stations 0, 2, 3, 4, 5, 6, 7, u_hub, u_lkp_port
+     - bank 1 (south edge) to station 1 to u_hub
      - 80
      - station 1
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5
-     - BUF 6, HB 44
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - BUF 8, HB 150
+     - 9 on M6, M7
      - none
    * - response 2
-     - bank 2 (south edge) to station 2 to stations 0, 1, 3, 4, 5, 6, 7, u_hub, u_lkp_port
+     - bank 2 (south edge) to station 2 to u_hub
      - 80
      - station 2
-     - M2, M3, M4, M5, M6
-     - none
-     - BUF 27, HB 33
+     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5
+     - BUF 22, HB 25
      - none
      - none
    * - response 3
-     - bank 3 (south edge) to station 3 to stations 0, 1, 2, 4, 5, 6, 7, u_hub, u_lkp_port
+     - bank 3 (south edge) to station 3 to u_hub
      - 80
      - station 3
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5
-     - BUF 36, HB 23
+     - M2, M3
+     - BUF 35, HB 31
      - none
      - none
    * - response 4
-     - bank 4 (north edge) to station 4 to stations 0, 1, 2, 3, 5, 6, 7, u_hub, u_lkp_port
+     - bank 4 (north edge) to station 4 to u_hub
      - 80
      - station 4
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 29, HB 23
-     - none
+     - M6, M7
+     - BUF 31, HB 37
+     - 1 on M6, M7
      - none
    * - response 5
-     - bank 5 (north edge) to station 5 to stations 0, 1, 2, 3, 4, 6, 7, u_hub, u_lkp_port
+     - bank 5 (north edge) to station 5 to u_hub
      - 80
      - station 5
      - M2, M3, M4, M5, M6, M7
-     - none
-     - BUF 7, HB 28
-     - none
+     - M5, M6, M7
+     - BUF 2, HB 158
+     - 7 on M6, M7
      - none
    * - response 6
-     - bank 6 (north edge) to station 6 to stations 0, 1, 2, 3, 4, 5, 7, u_hub, u_lkp_port
+     - bank 6 (north edge) to station 6 to u_hub
      - 80
      - station 6
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6, M7
-     - BUF 21, HB 40
-     - 1 on M6, M7
+     - M2, M3, M4, M5
+     - BUF 35, HB 23
+     - none
      - none
    * - response 7
-     - bank 7 (north edge) to station 7 to stations 0 to 6, u_hub, u_lkp_port
+     - bank 7 (north edge) to station 7 to u_hub
      - 80
      - station 7
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4, M5, M6, M7
-     - BUF 31, HB 25
+     - M2, M3, M4
+     - BUF 37, HB 27
      - none
      - none
    * - acknowledgment 0
@@ -324,16 +324,16 @@ the fast corner (FF).
      - station 0
      - M2, M3, M4, M5, M6, M7
      - none
-     - HB 10
+     - HB 13
      - none
      - none
    * - acknowledgment 1
      - bank 1 (south edge) to station 1 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - station 1
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - HB 11
+     - HB 22
      - none
      - none
    * - acknowledgment 2
@@ -342,7 +342,7 @@ the fast corner (FF).
      - station 2
      - M2, M3, M4, M5, M6, M7
      - none
-     - HB 1
+     - HB 2
      - none
      - none
    * - acknowledgment 3
@@ -351,16 +351,16 @@ the fast corner (FF).
      - station 3
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5
-     - HB 8
+     - BUF 8, HB 12
      - none
      - none
    * - acknowledgment 4
      - bank 4 (north edge) to station 4 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - station 4
-     - M2, M3, M4, M5, M6
-     - M2, M3
+     - M2, M3, M4, M5, M6, M7
      - none
+     - HB 11
      - none
      - none
    * - acknowledgment 5
@@ -368,17 +368,17 @@ the fast corner (FF).
      - 14
      - station 5
      - M2, M3, M4, M5, M6, M7
-     - M2, M3
-     - HB 11
+     - none
+     - HB 17
      - none
      - none
    * - acknowledgment 6
      - bank 6 (north edge) to station 6 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
      - 14
      - station 6
-     - M2, M3, M4, M5, M6
-     - M2, M3
-     - HB 11
+     - M2, M3, M4, M5, M6, M7
+     - none
+     - HB 1
      - none
      - none
    * - acknowledgment 7
@@ -386,9 +386,9 @@ the fast corner (FF).
      - 14
      - station 7
      - M2, M3, M4, M5, M6, M7
-     - M2, M3, M4
-     - HB 8
-     - none
+     - M2, M3, M4, M5, M6, M7
+     - HB 11
+     - 1 on M6, M7
      - none
 
 .. list-table:: Port buses
@@ -409,16 +409,16 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 110, HB 224
+     - BUF 105, HB 245
      - none
      - none
    * - fab_rsp
      - stations 0 to 7, u_hub, u_inv_ctrl, u_lkp_port, u_walk_ctrl to u_fab_port to West pins
      - 66
      - none
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - BUF 16
+     - BUF 2
      - none
      - none
    * - ring_ack
@@ -427,17 +427,17 @@ the fast corner (FF).
      - none
      - none
      - M2, M3, M4, M5, M6, M7
-     - BUF 37, HB 125
+     - BUF 39, HB 97
      - none
      - none
    * - ring_inv
      - u_inv_ctrl to u_ring_port to North pins
      - 130
      - none
-     - M2, M3
+     - none
      - M2, M3, M4, M5, M6, M7
-     - BUF 148, HB 4
-     - 37 on M6, M7
+     - BUF 113, HB 1
+     - 10 on M6
      - none
    * - lkp_req
      - South pins to u_lkp_port to none
@@ -445,16 +445,16 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 111, HB 271
-     - 26 on M6, M7
+     - BUF 113, HB 240
+     - 49 on M6, M7
      - none
    * - lkp_rsp
-     - u_hub, u_inv_ctrl, u_walk_ctrl to u_lkp_port to South pins
+     - u_hub, u_walk_ctrl to u_lkp_port to South pins
      - 98
      - none
-     - M2, M3, M4, M5, M6
+     - none
      - M2, M3, M4, M5, M6, M7
-     - BUF 57, HB 1
+     - BUF 56
      - 45 on M6, M7
      - none
    * - walk_fill
@@ -463,8 +463,8 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 100, HB 220
-     - 14 on M6, M7
+     - BUF 101, HB 235
+     - 35 on M6, M7
      - none
    * - walk_req
      - u_ctx_table to u_walk_ctrl to South pins
@@ -472,8 +472,8 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 83, HB 44
-     - 15 on M6, M7
+     - BUF 51, HB 16
+     - 14 on M6, M7
      - none
    * - axi_ar
      - East pins to u_axi_regs to u_ctx_table, u_ring_port
@@ -481,7 +481,7 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6
      - M2, M3, M4, M5, M6
-     - BUF 26, HB 2
+     - BUF 25, HB 1
      - none
      - none
    * - axi_aw
@@ -490,7 +490,7 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6
      - M2, M3, M4, M5, M6
-     - BUF 29, HB 2
+     - BUF 28, HB 1
      - none
      - none
    * - axi_b
@@ -498,17 +498,17 @@ the fast corner (FF).
      - 4
      - none
      - M2, M3, M4, M5, M6
-     - M2, M3
-     - BUF 2, HB 1
+     - M2, M3, M4, M5
+     - BUF 2
      - none
      - none
    * - axi_r
      - u_clk_rst to u_axi_regs to East pins
      - 36
      - none
-     - M2, M3, M4, M5, M6
-     - M2, M3, M4, M5, M6
-     - BUF 2, HB 33
+     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6, M7
+     - BUF 3, HB 26
      - none
      - none
    * - axi_w
@@ -517,7 +517,7 @@ the fast corner (FF).
      - none
      - M2, M3, M4, M5, M6, M7
      - M2, M3, M4, M5, M6, M7
-     - BUF 50, HB 2
+     - BUF 45
      - none
      - none
 
@@ -530,427 +530,427 @@ the fast corner (FF).
      - hold at FF (ps)
    * - command 0
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 0
-     - +46.8
-     - +88.3
+     - +107.0
+     - +61.9
    * - command 0
      - station 0 to bank 0 (south edge)
-     - +743.9
-     - +55.1
+     - +741.8
+     - +68.8
    * - command 1
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 1
-     - +48.9
-     - +40.5
+     - +136.2
+     - +31.7
    * - command 1
      - station 1 to bank 1 (south edge)
-     - +732.1
-     - +59.3
+     - +676.5
+     - +83.2
    * - command 2
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 2
-     - +104.7
-     - +64.7
+     - +75.3
+     - +68.2
    * - command 2
      - station 2 to bank 2 (south edge)
-     - +773.6
-     - +45.0
+     - +740.8
+     - +60.1
    * - command 3
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 3
-     - +17.1
-     - +132.9
+     - +15.4
+     - +167.8
    * - command 3
      - station 3 to bank 3 (south edge)
-     - +740.0
-     - +58.6
+     - +729.2
+     - +66.9
    * - command 4
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 4
-     - +53.6
-     - +88.2
+     - +115.4
+     - +69.1
    * - command 4
      - station 4 to bank 4 (north edge)
-     - +743.5
-     - +56.2
+     - +750.5
+     - +68.0
    * - command 5
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 5
-     - +34.6
-     - +45.2
+     - +151.9
+     - +24.9
    * - command 5
      - station 5 to bank 5 (north edge)
-     - +750.4
-     - +61.9
+     - +702.8
+     - +78.4
    * - command 6
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 6
-     - +91.3
-     - +67.2
+     - +91.2
+     - +82.6
    * - command 6
      - station 6 to bank 6 (north edge)
-     - +765.4
-     - +42.1
+     - +742.3
+     - +58.8
    * - command 7
      - u_hub, u_inv_ctrl, u_walk_ctrl to station 7
-     - +19.5
-     - +130.8
+     - +18.8
+     - +173.1
    * - command 7
      - station 7 to bank 7 (north edge)
-     - +732.3
-     - +56.3
+     - +708.7
+     - +60.1
    * - lookup 0
-     - stations 1 to 7, u_hub, u_lkp_port to station 0
-     - +163.0
-     - +122.1
+     - u_hub, u_lkp_port to station 0
+     - +344.5
+     - +140.1
    * - lookup 0
      - station 0 to bank 0 (south edge)
-     - +812.5
-     - +60.2
+     - +769.0
+     - +66.8
    * - lookup 1
-     - stations 0, 2, 3, 4, 5, 6, 7, u_hub, u_lkp_port to station 1
-     - +283.7
-     - +71.5
+     - u_hub, u_lkp_port to station 1
+     - +449.8
+     - +64.3
    * - lookup 1
      - station 1 to bank 1 (south edge)
-     - +801.5
-     - +59.9
+     - +772.3
+     - +82.8
    * - lookup 2
-     - stations 0, 1, 3, 4, 5, 6, 7, u_hub, u_lkp_port to station 2
-     - +266.5
-     - +19.5
+     - u_hub, u_lkp_port to station 2
+     - +400.7
+     - +30.5
    * - lookup 2
      - station 2 to bank 2 (south edge)
-     - +764.7
-     - +57.5
+     - +823.1
+     - +60.3
    * - lookup 3
-     - stations 0, 1, 2, 4, 5, 6, 7, u_hub, u_lkp_port to station 3
-     - +195.9
-     - +111.9
+     - u_hub, u_lkp_port to station 3
+     - +251.0
+     - +56.9
    * - lookup 3
      - station 3 to bank 3 (south edge)
-     - +807.0
-     - +58.2
+     - +794.5
+     - +72.8
    * - lookup 4
-     - stations 0, 1, 2, 3, 5, 6, 7, u_hub, u_lkp_port to station 4
-     - +186.8
-     - +118.8
+     - u_hub, u_lkp_port to station 4
+     - +351.3
+     - +137.7
    * - lookup 4
      - station 4 to bank 4 (north edge)
-     - +809.4
-     - +61.3
+     - +740.3
+     - +67.1
    * - lookup 5
-     - stations 0, 1, 2, 3, 4, 6, 7, u_hub, u_lkp_port to station 5
-     - +256.2
-     - +62.3
+     - u_hub, u_lkp_port to station 5
+     - +482.0
+     - +62.4
    * - lookup 5
      - station 5 to bank 5 (north edge)
-     - +781.5
-     - +63.6
+     - +733.9
+     - +77.8
    * - lookup 6
-     - stations 0, 1, 2, 3, 4, 5, 7, u_hub, u_lkp_port to station 6
-     - +278.8
-     - +33.2
+     - u_hub, u_lkp_port to station 6
+     - +357.3
+     - +32.6
    * - lookup 6
      - station 6 to bank 6 (north edge)
-     - +745.6
-     - +42.3
+     - +822.6
+     - +57.5
    * - lookup 7
-     - stations 0 to 6, u_hub, u_lkp_port to station 7
-     - +215.0
-     - +119.5
+     - u_hub, u_lkp_port to station 7
+     - +268.9
+     - +68.4
    * - lookup 7
      - station 7 to bank 7 (north edge)
-     - +822.5
-     - +53.7
+     - +784.2
+     - +55.4
    * - reset and settings 0
      - u_axi_regs to station 0
-     - +537.2
-     - +57.3
+     - +476.5
+     - +53.6
    * - reset and settings 0
      - station 0 to bank 0 (south edge)
-     - +804.9
-     - +74.1
+     - +805.7
+     - +80.1
    * - reset and settings 1
      - u_axi_regs to station 1
-     - +671.8
-     - +43.0
+     - +577.9
+     - +43.6
    * - reset and settings 1
      - station 1 to bank 1 (south edge)
-     - +798.0
-     - +74.9
+     - +795.0
+     - +80.0
    * - reset and settings 2
      - u_axi_regs to station 2
-     - +698.1
-     - +56.4
+     - +719.0
+     - +38.1
    * - reset and settings 2
      - station 2 to bank 2 (south edge)
-     - +780.8
-     - +73.3
+     - +800.0
+     - +61.6
    * - reset and settings 3
      - u_axi_regs to station 3
-     - +831.5
-     - +31.4
+     - +895.4
+     - +27.5
    * - reset and settings 3
      - station 3 to bank 3 (south edge)
-     - +777.4
-     - +73.7
+     - +802.2
+     - +70.9
    * - reset and settings 4
      - u_axi_regs to station 4
-     - +543.7
-     - +23.0
+     - +485.0
+     - +53.0
    * - reset and settings 4
      - station 4 to bank 4 (north edge)
-     - +790.2
-     - +78.4
+     - +780.3
+     - +76.6
    * - reset and settings 5
      - u_axi_regs to station 5
-     - +584.9
-     - +33.2
+     - +601.3
+     - +57.1
    * - reset and settings 5
      - station 5 to bank 5 (north edge)
-     - +799.9
-     - +60.5
+     - +787.7
+     - +96.6
    * - reset and settings 6
      - u_axi_regs to station 6
-     - +715.9
-     - +37.9
+     - +723.0
+     - +66.6
    * - reset and settings 6
      - station 6 to bank 6 (north edge)
-     - +822.5
-     - +66.3
+     - +823.8
+     - +62.1
    * - reset and settings 7
      - u_axi_regs to station 7
-     - +914.9
-     - +49.5
+     - +920.8
+     - +26.5
    * - reset and settings 7
      - station 7 to bank 7 (north edge)
-     - +831.4
-     - +70.7
+     - +793.9
+     - +68.1
    * - response 0
      - bank 0 (south edge) to station 0
-     - +737.6
-     - +30.5
+     - +720.1
+     - +36.7
    * - response 0
-     - station 0 to stations 1 to 7, u_hub, u_lkp_port
-     - +28.5
-     - +35.3
+     - station 0 to u_hub
+     - +101.8
+     - +28.7
    * - response 1
      - bank 1 (south edge) to station 1
-     - +705.4
-     - +28.9
+     - +656.6
+     - +30.3
    * - response 1
-     - station 1 to stations 0, 2, 3, 4, 5, 6, 7, u_hub, u_lkp_port
-     - +23.0
-     - +8.7
+     - station 1 to u_hub
+     - +27.6
+     - +24.2
    * - response 2
      - bank 2 (south edge) to station 2
-     - +704.0
-     - +32.3
+     - +730.8
+     - +25.1
    * - response 2
-     - station 2 to stations 0, 1, 3, 4, 5, 6, 7, u_hub, u_lkp_port
-     - +15.4
-     - +33.1
+     - station 2 to u_hub
+     - +15.3
+     - +34.4
    * - response 3
      - bank 3 (south edge) to station 3
-     - +741.4
-     - +28.7
+     - +706.9
+     - +38.5
    * - response 3
-     - station 3 to stations 0, 1, 2, 4, 5, 6, 7, u_hub, u_lkp_port
-     - +26.8
-     - +24.6
+     - station 3 to u_hub
+     - +29.7
+     - +53.3
    * - response 4
      - bank 4 (north edge) to station 4
-     - +742.9
-     - +32.5
+     - +725.7
+     - +38.9
    * - response 4
-     - station 4 to stations 0, 1, 2, 3, 5, 6, 7, u_hub, u_lkp_port
-     - +45.2
-     - +50.5
+     - station 4 to u_hub
+     - +87.4
+     - +27.3
    * - response 5
      - bank 5 (north edge) to station 5
-     - +697.4
-     - +26.1
+     - +722.6
+     - +38.4
    * - response 5
-     - station 5 to stations 0, 1, 2, 3, 4, 6, 7, u_hub, u_lkp_port
-     - +60.9
-     - +11.8
+     - station 5 to u_hub
+     - +27.0
+     - +22.2
    * - response 6
      - bank 6 (north edge) to station 6
-     - +760.7
-     - +29.1
+     - +765.1
+     - +28.1
    * - response 6
-     - station 6 to stations 0, 1, 2, 3, 4, 5, 7, u_hub, u_lkp_port
-     - +21.6
-     - +35.3
+     - station 6 to u_hub
+     - +115.8
+     - +50.0
    * - response 7
      - bank 7 (north edge) to station 7
-     - +772.0
-     - +31.3
+     - +761.2
+     - +32.4
    * - response 7
-     - station 7 to stations 0 to 6, u_hub, u_lkp_port
-     - +16.4
-     - +50.0
+     - station 7 to u_hub
+     - +29.4
+     - +31.5
    * - acknowledgment 0
      - bank 0 (south edge) to station 0
-     - +794.7
-     - +35.6
+     - +797.3
+     - +39.5
    * - acknowledgment 0
      - station 0 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +36.4
-     - +92.5
+     - +103.2
+     - +80.7
    * - acknowledgment 1
      - bank 1 (south edge) to station 1
-     - +805.9
-     - +30.5
+     - +825.1
+     - +25.3
    * - acknowledgment 1
      - station 1 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +128.5
-     - +86.5
+     - +116.1
+     - +85.9
    * - acknowledgment 2
      - bank 2 (south edge) to station 2
-     - +683.0
-     - +34.8
+     - +699.2
+     - +45.3
    * - acknowledgment 2
      - station 2 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +117.1
-     - +81.9
+     - +177.5
+     - +94.8
    * - acknowledgment 3
      - bank 3 (south edge) to station 3
-     - +750.8
-     - +32.6
+     - +772.2
+     - +33.9
    * - acknowledgment 3
      - station 3 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +66.8
-     - +84.0
+     - +43.2
+     - +39.1
    * - acknowledgment 4
      - bank 4 (north edge) to station 4
-     - +689.2
-     - +32.6
+     - +790.3
+     - +38.0
    * - acknowledgment 4
      - station 4 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +65.9
-     - +76.4
+     - +90.5
+     - +61.3
    * - acknowledgment 5
      - bank 5 (north edge) to station 5
-     - +811.6
-     - +32.2
+     - +807.1
+     - +37.4
    * - acknowledgment 5
      - station 5 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +145.6
-     - +96.5
+     - +130.0
+     - +95.7
    * - acknowledgment 6
      - bank 6 (north edge) to station 6
-     - +775.8
-     - +28.5
+     - +716.6
+     - +39.7
    * - acknowledgment 6
      - station 6 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +27.1
-     - +103.4
+     - +157.2
+     - +101.2
    * - acknowledgment 7
      - bank 7 (north edge) to station 7
-     - +766.9
-     - +33.6
+     - +789.9
+     - +28.9
    * - acknowledgment 7
      - station 7 to u_axi_regs, u_fab_port, u_hub, u_inv_ctrl
-     - +40.4
-     - +91.6
+     - +51.1
+     - +52.4
    * - fab_cmd
      - West pins to u_fab_port
-     - +80.9
-     - +27.2
+     - +131.9
+     - +23.5
    * - fab_cmd
      - u_fab_port to u_axi_regs, u_inv_ctrl
-     - +294.4
-     - +20.4
+     - +358.3
+     - +21.7
    * - fab_rsp
      - stations 0 to 7, u_hub, u_inv_ctrl, u_lkp_port, u_walk_ctrl to u_fab_port
-     - +89.8
-     - +32.0
+     - +35.3
+     - +23.6
    * - fab_rsp
      - u_fab_port to West pins
-     - +57.2
-     - +30.1
+     - +45.4
+     - +23.6
    * - ring_ack
      - North pins to u_ring_port
-     - +138.2
-     - +47.9
+     - +198.5
+     - +46.3
    * - ring_ack
      - u_ring_port to none
-     - +499.3
-     - +39.7
+     - +520.0
+     - +48.9
    * - ring_inv
      - u_inv_ctrl to u_ring_port
-     - +52.8
-     - +17.8
+     - +31.8
+     - +25.8
    * - ring_inv
      - u_ring_port to North pins
-     - +52.8
-     - +27.7
+     - +31.8
+     - +25.7
    * - lkp_req
      - South pins to u_lkp_port
-     - +2.8
-     - -0.0
+     - +15.8
+     - +26.8
    * - lkp_req
      - u_lkp_port to none
-     - +16.5
-     - +35.9
+     - +19.8
+     - +17.4
    * - lkp_rsp
-     - u_hub, u_inv_ctrl, u_walk_ctrl to u_lkp_port
-     - +15.7
-     - +33.5
+     - u_hub, u_walk_ctrl to u_lkp_port
+     - +13.4
+     - +25.4
    * - lkp_rsp
      - u_lkp_port to South pins
-     - +55.3
-     - +40.9
+     - +69.6
+     - +25.4
    * - walk_fill
      - South pins to u_walk_ctrl
-     - +194.0
-     - +19.4
+     - +49.8
+     - +17.9
    * - walk_fill
      - u_walk_ctrl to stations 0 to 7, u_axi_regs, u_hub
-     - +18.5
-     - +29.4
+     - +15.4
+     - +30.1
    * - walk_req
      - u_ctx_table to u_walk_ctrl
-     - +27.9
-     - +25.5
+     - +17.6
+     - +28.4
    * - walk_req
      - u_walk_ctrl to South pins
-     - +21.5
-     - +3.0
+     - +6.4
+     - +49.1
    * - axi_ar
      - East pins to u_axi_regs
-     - +854.4
-     - +31.0
+     - +852.7
+     - +29.3
    * - axi_ar
      - u_axi_regs to u_ctx_table, u_ring_port
-     - +16.5
-     - +3.9
+     - +76.8
+     - +6.4
    * - axi_aw
      - East pins to u_axi_regs
-     - +849.1
-     - +29.1
+     - +807.8
+     - +27.2
    * - axi_aw
      - u_axi_regs to u_ctx_table, u_ring_port
-     - +16.5
-     - +3.9
+     - +76.8
+     - +6.4
    * - axi_b
      - u_clk_rst to u_axi_regs
-     - +592.7
-     - +33.9
+     - +527.6
+     - +33.7
    * - axi_b
      - u_axi_regs to East pins
-     - +882.7
-     - +33.9
+     - +874.4
+     - +33.3
    * - axi_r
      - u_clk_rst to u_axi_regs
-     - +471.8
-     - +34.3
+     - +388.8
+     - +33.3
    * - axi_r
      - u_axi_regs to East pins
-     - +873.6
-     - +37.5
+     - +859.9
+     - +39.1
    * - axi_w
      - East pins to u_axi_regs
-     - +871.4
-     - +25.3
+     - +871.8
+     - +22.4
    * - axi_w
      - u_axi_regs to u_ctx_table, u_ring_port
-     - +264.2
-     - +2.7
+     - +300.6
+     - +2.0
 
 Left out as clocks, resets and scan: ``clk``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``.

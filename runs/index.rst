@@ -821,6 +821,16 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R82
+     - ``tsu_top``
+     - 919549c
+     - sign-off, passed
+     - +7.0 ps
+     - 0
+     - +3.2 ps (FF)
+     - 0
+     - none
+     - 9,014.4 um2 of cells
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -859,8 +869,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R73_top_placement_trials.rst``, ``R74_layout_both_levels.rst``,
 ``R75_function_runs_survivors.rst``, ``R76_ci_dry_run.rst``,
 ``R77_function_top_marked_answers.rst``, ``R78_top_hold_stage.rst``,
-``R79_ci_dry_run.rst``, ``R80_top_routed_wire_eco.rst`` and
-``R81_ci_dry_run.rst``. R02 was the first placement of
+``R79_ci_dry_run.rst``, ``R80_top_routed_wire_eco.rst``,
+``R81_ci_dry_run.rst`` and ``R82_top_wired_eco.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -872,7 +882,7 @@ from R07 and R09.
 ``images/tsu_bank_route.png`` is drawn by ``make images-routed``
 (``flow/scripts/routed_image.py``) from the GDS of R20, and
 ``images/tsu_top_route.png`` the same way from the top's GDS of R60, M1
-to M7 only, and ``images/tsu_top_route_r78.png`` from R78's; ``images/tsu_top_place.png`` is the top's placement of R48,
+to M7 only, and ``images/tsu_top_route_r78.png`` from R78's, ``images/tsu_top_route_r82.png`` from R82's, the signed-off top of the current RTL; ``images/tsu_top_place.png`` is the top's placement of R48,
 and ``images/tsu_top_congestion.png`` the congestion map of R48's global
 route, drawn by ``make track-budget`` (``scripts/congestion_map.py``). ``signoff.csv`` holds the figures
 written by ``signoff run --record``, each level's from its last recording

@@ -18,20 +18,23 @@ tsu_bank,setup_slack_ns,0.01737
 tsu_bank,synth_cells,18947
 tsu_bank,timed_endpoints,18960
 tsu_bank,wire_length_um,170264
-tsu_top,bench_inv_interval_cycles,1.392
+tsu_top,bench_inv_interval_cycles,1.39
 tsu_top,bench_inv_latency_cycles,12
 tsu_top,bench_lookup_latency_cycles,12
+tsu_top,bench_lookup_rate_one_bank,0.446
+tsu_top,bench_lookup_rate_spread,1
+tsu_top,bench_lookup_rate_two_banks,0.89
 tsu_top,bench_sweep_cycles,140
-tsu_top,cell_area_um2,7988.21
+tsu_top,cell_area_um2,9014.38
 tsu_top,core_area_um2,149465
 tsu_top,die_area_um2,150258
 tsu_top,excepted_endpoints,388
 tsu_top,exceptions,8
-tsu_top,hold_slack_ns,0.002226
+tsu_top,hold_slack_ns,0.0032
 tsu_top,max_delays_ns,11.176
 tsu_top,period_ns,1.176
-tsu_top,power_mw,203.982
-tsu_top,setup_slack_ns,0.015012
-tsu_top,synth_cells,39554
-tsu_top,timed_endpoints,47482
-tsu_top,wire_length_um,758783
+tsu_top,power_mw,208.813
+tsu_top,setup_slack_ns,0.007033
+tsu_top,synth_cells,44954
+tsu_top,timed_endpoints,49928
+tsu_top,wire_length_um,873480

@@ -16,8 +16,8 @@ HANDOFF_THREADS ?= 2
 KIT ?= $(FLOW_HOME)/platforms/asap7
 
 # runs that made the final databases, each level's views and each sign-off
-HANDOFF_TOP_RUN ?= R67
-HANDOFF_TOP_SIGNOFF_RUN ?= R67
+HANDOFF_TOP_RUN ?= R82
+HANDOFF_TOP_SIGNOFF_RUN ?= R82
 HANDOFF_BANK_RUN ?= R74
 HANDOFF_BANK_VIEWS_RUN ?= R74
 HANDOFF_BANK_SIGNOFF_RUN ?= R74

@@ -16,7 +16,7 @@ once and placed eight times, and the top `tsu_top`. Synthesis uses
 OpenROAD-flow-scripts; every later stage is the project's own Tcl in
 OpenROAD.
 
-![Routed top, M1 to M7 (R60)](runs/images/tsu_top_route.png)
+![Routed top, M1 to M7 (R82)](runs/images/tsu_top_route_r82.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the interface (`doc/interface.rst`), the design review table
@@ -30,34 +30,35 @@ plan (`doc/bus_plan.rst`) and the top's track budget
 Each figure names the run that gave it; the runs are listed in
 `runs/index.rst`. The bank's layout figures come from R74, which laid it
 out again from the RTL of 8dbcc6e (unchanged since) with its
-detailed routing and ECO on fourteen threads, and signed it off. The top
-is not yet signed off on the current RTL (ebee9b9): its rows give release
-1.0's signed-off figures (R60, R64) beside what the current RTL has
-reached (R78). RTL freeze is declared at commit a4a6ed6 (below).
+detailed routing and ECO on fourteen threads, and signed it off. The
+top's come from R82, R78's layout of the current RTL (ebee9b9) after the
+routed ECO's stages of 919549c, signed off; release 1.0's signed-off
+figures (R60, R64) stand beside them. RTL freeze is declared at commit
+a4a6ed6 (below).
 
 | item | target | measured | run |
 |---|---|---|---|
 | core clock, bank | 850 MHz (1.176 ns) at SS | +17.4 ps setup at SS, +5.8 ps hold at FF, routed and signed off (SIGNOFF PASS) | R74 |
-| core clock, top | 850 MHz at SS | current RTL: -39.6 ps placed (ideal clocks), +0.4 ps at global routing, -69.3 ps routed and -24.0 ps after the routed ECO (TNS -480.5 ps), hold +3.1 ps at FF, with 9 router markers left, SIGNOFF FAIL; release 1.0: +15.0 ps setup at SS, +2.2 ps hold at FF, signed off | R78, R60 |
-| port register skew, top | 5% of the period (58.8 ps) | current RTL: 27.3 ps, passed (R78, not signed off); release 1.0: 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed | R78, R60 |
-| clock pin slew, top | 60 ps at TT | current RTL: 71.3 ps on 11 of 10,892 pins (the hub's spare answer registers), failed (R78); release 1.0: 58.2 ps, passed | R78, R60 |
-| top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | release 1.0: 48.5 ps; -9.0 ps; not yet measured on the current RTL | R60 |
-| by-page invalidation latency | 14 cycles | 12 cycles on the RTL, on the top's RTL with R74's bank netlist, and on R78's top netlist (not signed off) with it | R74, R78 |
-| lookup hit latency | 13 cycles | 12 cycles, on the same three | R74, R78 |
-| by-page invalidation interval | 2 cycles | 1.390 cycles on the first two, 1.397 on R78's netlist | R74, R78 |
-| sweep | 300 cycles | 140 cycles (146 in the sweep stream; 147 on R78's netlist) | R75, R74, R78 |
-| lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL, with R74's bank netlist and on R78's top netlist (release 1.0: 0.889) | R74, R78 |
-| lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same three (release 1.0: 0.729) | R74, R78 |
-| lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same three, a miss against requirement 1 (release 1.0: 0.334) | R74, R78 |
+| core clock, top | 850 MHz at SS | current RTL: +7.0 ps setup at SS, +3.2 ps hold at FF, routed and signed off (SIGNOFF PASS; -39.6 ps placed with ideal clocks, +0.4 ps at global routing, -69.3 ps routed, R78); release 1.0: +15.0 ps setup at SS, +2.2 ps hold at FF, signed off | R82, R78, R60 |
+| port register skew, top | 5% of the period (58.8 ps) | current RTL: 36.0 ps, passed (R82); release 1.0: 26.7 ps at SS, 20.3 ps at TT, 15.2 ps at FF, passed | R82, R60 |
+| clock pin slew, top | 60 ps at TT | current RTL: 46.5 ps, passed (R82; R78 read 71.3 ps before its clock gates were split); release 1.0: 58.2 ps, passed | R82, R60 |
+| top clock tree | spread of the registers' arrivals at most 80 ps at SS on the routed estimate; banks' mean internal arrival within 30 ps of the registers' | current RTL, on the extracted wires (the routed estimate not read): 74.9 ps; -25.1 ps; release 1.0: 48.5 ps; -9.0 ps | R82, R60 |
+| by-page invalidation latency | 14 cycles | 12 cycles on the RTL, on the top's RTL with R74's bank netlist, and on R82's top netlist with it | R74, R82 |
+| lookup hit latency | 13 cycles | 12 cycles, on the same three | R74, R82 |
+| by-page invalidation interval | 2 cycles | 1.390 cycles on the first two, 1.397 on R82's netlist | R74, R82 |
+| sweep | 300 cycles | 140 cycles (146 in the sweep stream; 147 on R82's netlist) | R75, R74, R82 |
+| lookup rate, banks in turn | one lookup a cycle (requirement 1) | 1.000 lookups a cycle on the RTL, with R74's bank netlist and on R82's top netlist (release 1.0: 0.889) | R74, R82 |
+| lookup rate, two banks in turn | at most 8/9 with four credits a bank | 0.890, on the same three (release 1.0: 0.729) | R74, R82 |
+| lookup rate, one bank | one lookup a cycle (requirement 1); four in nine cycles (Specification, Throughput) | 0.446, on the same three, a miss against requirement 1 (release 1.0: 0.334) | R74, R82 |
 | bank size | about 24,000 cells (the plan's estimate from synthesis: about 18,100) | 18,947 cells at synthesis, 22,866 placed, 3,570.8 um2 of cells routed | R74 |
-| top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | current RTL: 44,954 cells at synthesis, 55,041 placed (R78); release 1.0: 39,554 cells at synthesis, 35,925 without buffers and ties (R48) | R78, R48 |
+| top size | about 17,000 cells (the plan's estimate from synthesis: about 39,000) | current RTL: 44,954 cells at synthesis, 55,061 placed, 9,014.4 um2 of cells routed (R82); release 1.0: 39,554 cells at synthesis, 35,925 without buffers and ties (R48) | R82, R48 |
 | bank utilization | 52% routed | 52.9% | R74 |
 | outline | about 1.6:1, long side east-west | die 489.024 x 307.260 um (1.59:1), core 488.160 x 306.180 um | R09 |
-| scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top 128 chains of 100 to 366 flops, shifted clean on R78's netlist (not signed off) | R74, R78 |
+| scan chains | at most 400 flops | bank 12 chains of 356 to 366 flops, shifted clean on its final netlist; top 128 chains of 100 to 366 flops, shifted clean on R82's final netlist | R74, R82 |
 | coverage | 90% of lines and branches | top 99.7% and 99.3% (R77), bank 100% and 100% (R75) | R77, R75 |
-| SLVT | at most 28% of cells | bank 1.2% on its final database; top 5.6% on R78's (release 1.0: 2.2%) | R74, R78 |
+| SLVT | at most 28% of cells | bank 1.2% on its final database; top 5.7% on R82's (release 1.0: 2.2%) | R74, R82 |
 | bank power and IR drop | 0.5% of the rail, each SRAM at 1.5 mW or more | 24.2 mW, 0.23%, passed | R74 |
-| top power and IR drop | 2.5% of the rail, fed at the bump sites | current RTL: 208.8 mW, 2.13%, passed (R78, not signed off); release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed | R78, R60 |
+| top power and IR drop | 2.5% of the rail, fed at the bump sites | current RTL: 208.8 mW, 2.13% (14.9 mV), passed (R82); release 1.0: 204 mW (203.98); VDD 2.10%, VSS 1.55%, passed | R82, R60 |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20 (R77), bank 29 and 19 (R75) | R77, R75 |
 | protocol models | under five minutes each | 111 s and 147 s, no error (not run again since the report hold) | R11 |
 | `make -j2 signoff` from a clean clone | five hours or less, both levels signed off | release 1.0: 5 h 36 min, SIGNOFF PASS at both levels, every project check passing, the time not met; not yet run on the current RTL (the bank's stages took 1 h 49 min, R74) | R64, R74 |
@@ -135,26 +136,39 @@ and 5 of one net at the edge of the reserved sensor site's obstructions,
 and the extracted wires read -69.3 ps at SS, -24.0 ps after 321
 threshold swaps, on the path from walk control's `queue_valid` through
 the hub's pick into the lookup port's response data, whose cells all
-have the fastest threshold already. Its sign-off run failed on those
-markers (routing, DRC, and LVS with one short), on setup, on 48 pins
-over the slew limit, on 71.3 ps of clock pin slew at TT at the hub's
-spare answer registers, and on the record of release 1.0's figures; the
-rest passed, IR drop (2.13%) and power (208.8 mW) among them, and the
-top's final netlist met the latency bounds and lookup rates and shifted
-every scan chain clean (R78). The bus plan was brought up to the
-reworked hub's lookup and response ends, and its check on R78's database
-reads 8 differences, the lookup response's setup miss and repeater and
-layer counts outside the plan's ranges (R80). A routed ECO with new
-wires was tried on R78's database (R80): it clocked the register that
-launched every setup miss ahead of its leaf's trims, split the seven
-clock gates with the slowest clock pins, moved the buffer routed into
-the sensor site and buffered three slow nets. The sensor site's shorts
-and most slew misses went, but 5 markers stayed at the two supply straps
-at x = 222.1 um in the hub and setup fell to -32.5 ps at SS, now from the
-twin register on the same leaf, so R78's layout stays the top's. Its
-scripts are in `flow/trials` and are not part of the build. The bench, coverage, mutants
-and CI pass on this RTL (R77, R79, R81), as do the latency bounds and lookup
-rates on the RTL and with R74's bank netlist (R74).
+have the fastest threshold already; its sign-off run failed on those
+markers, on setup, on 48 pins over the slew limit and on 71.3 ps of
+clock pin slew at TT (R78). A routed ECO with new wires, tried on that
+database (R80, scripts in `flow/trials` at 194f595, outside the build),
+cleared the sensor site's shorts and most slew misses but left 5 markers
+at the supply straps at x = 222.1 um and -32.5 ps from the twin of the
+register that it had clocked earlier.
+
+The routed ECO now has those changes as stages of the flow (7cd34a5,
+919549c), each by a rule on the database and the router's last markers:
+`eco_route.tcl` clocks the launch registers of paths under 25 ps ahead of
+their leaf trims (walk control's two `queue_valid` registers and its
+`reset` register among them), with delay cells at the scan inputs whose
+hold they take, repairs threshold swaps again on the moved clocks,
+splits the clock gates with slow clock pins, moves cells off the sensor
+site's edge, takes out the rail-to-M5 via stacks of the two M5 straps at
+x = 222.1 um over the hub rows of their markers (y = 138.1 to 164.7 um,
+whose rails are fed by the straps 5.4 um to each side), buffers slow
+nets and gives drivers of slow single-load nets their faster twin; it
+routes the changes incrementally (no marker after nine passes, 20 min).
+`eco_swap.tcl` then repairs setup by threshold swaps on the extraction
+of that route (-18.5 to +6.6 ps in the flow's extraction). R82 signed
+the top off: `SIGNOFF PASS tsu_top: 29 passed`, setup +7.0 ps at SS, hold
++3.2 ps at FF, clock pin slew 46.5 ps at TT, no pin over the slew limit,
+IR drop 2.13%, 208.8 mW, its figures recorded in `runs/signoff.csv`. On
+its final database and netlist the latency bounds and lookup rates were
+met, every scan chain shifted clean, flat timing of both levels read
+setup +10.3 ps at SS and hold +3.2 ps at FF (shift hold +6.4 and +3.2
+ps), every bank instance kept its budgets, the hand-off with the top's
+Liberty views read back, and the bus plan check reads 7 differences, all
+repeater counts and command 7's layers, the lookup response's setup now
+met (+13.4 ps). The bench, coverage, mutants and CI
+pass on this RTL (R77, R79, R81).
 
 No ECO script or metal-change patch was written for release 1.0's
 databases: both levels were laid out anew, so none is kept.
@@ -187,14 +201,16 @@ Murphi models (on release 1.0's bank pipeline); the whole RTL; the
 self-checking testbench, whose twelve runs pass on the RTL at both
 levels (R75); coverage and mutants at both levels (R75); the latency
 bounds and the lookup rates on the RTL; the bank partition, routed to
-GDS with its views and signed off (R74); release 1.0 (R64, R66).
+GDS with its views and signed off (R74); the top on the current RTL,
+routed to GDS and signed off, with flat timing, the budgets at the eight
+banks, the latency bounds and lookup rates on its final netlist and the
+hand-off with its Liberty views (R82); release 1.0 (R64, R66).
 
-Open, in `signoff/pending`: the top's layout and sign-off on the current
-RTL (router markers and setup after the routed ECO, R78, R80), with flat timing, the budgets at the eight banks, the bus plan
-check, latency and the lookup rates on the final netlists and the
-hand-off of a routed top with its Liberty views; the top's hold repair
-by more delay cells than the clock tree aimed at; and `make -j2 signoff`
-as one command within five hours.
+Open, in `signoff/pending`: the top's hold repair by more delay cells
+than the clock tree aimed at; and `make -j2 signoff` as one command
+within five hours, not yet run on the current RTL. The bus plan check
+fails on 7 differences of the layout against the plan's repeater ranges
+and command 7's layers (R82).
 
 How the top was closed. R60 gave the channel between banks 5 and 6, where
 the clk pin, the trunk's riser and the lookup port's registers lie, a
@@ -277,8 +293,23 @@ against them, which the finish stage takes out (R26). The top's clock
 tree is balanced on placement estimates: on R60's routed estimate the
 banks' mean internal arrival is 9.0 ps before the top registers' mean at
 SS (R48: banks 0 and 4 were 32 ps after them). The routed ECO
-can only swap thresholds: a miss that needs a buffer or a larger cell
-after detailed routing stays. Timing read in the session that made the
+changes wires only through the rules of `eco_route.tcl` (launch clocks,
+clock gate copies, moves off the sensor site, supply stacks at markers,
+slew buffers), each tuned on R78's database; beyond them it swaps
+thresholds, so a miss that needs a larger cell after detailed routing
+stays. Its own timing before routing reads the detailed route's
+extraction, with the changed nets unwired: it read +6.2 ps where the
+extraction of its route read -18.5 ps, on a path through one of its
+slew buffers, which the last session's swaps then mended (R82). In the
+hub, the two M5 straps at x = 222.1 um have no rail stacks from y =
+138.1 to 164.7 um, so about 50 rows there are fed by the straps 5.4 um
+to each side; the top's drop, 2.13% against 2.5%, includes it (R82).
+Four scan inputs have a delay cell for hold from the launch registers
+that the ECO clocks earlier (R82). The check that a repair made only
+threshold swaps of one footprint is written out three times, in
+`eco.tcl`, `eco_route.tcl` and `eco_swap.tcl`; moving it into
+`eco_common.tcl` would run the top's ECO stages again, and was left for
+the next layout. Timing read in the session that made the
 incremental routes of the global route stage differs from a fresh
 session on its database: in R78 the stage had the top's registers at
 485 to 544 ps after its trim and hold misses down to -112.7 ps, where a
