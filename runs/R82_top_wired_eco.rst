@@ -112,7 +112,7 @@ Sign-off
     signoff run signoff/tsu_top.toml -j 8 --record --out build/signoff/tsu_top
     SIGNOFF PASS tsu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-from 06:04 in 3,297 s, beside the checks above; its figures are written
+from 06:04 in about 3,200 s (53 min), beside the checks above; its figures are written
 to ``runs/signoff.csv``. Setup +7.0 ps at SS (func), 49,928 timed
 endpoints; hold +18.5, +13.1 and +3.2 ps at SS, TT and FF in func, +6.4,
 +8.0 and +3.2 ps in shift; no pin over the slew or capacitance limits
@@ -128,17 +128,21 @@ After the sign-off run
   parasitics, setup +10.3 ps at SS and hold +3.2 ps at FF in func (+253.3
   ps setup at FF, +18.5 ps hold at SS), shift hold +6.4 ps at SS and +3.2
   ps at FF; ``budgets: every bank instance keeps its budgets``.
-  ``flat-timing-broken`` and ``budgets-broken`` were not run.
+  After R83: ``flat-timing-broken`` (a bank's SPEF left out: 23,260
+  drivers without parasitics; the period cut: setup from +10.3 to -389.7
+  ps) and ``budgets-broken`` (at 10%: 2,395 more late ports) failed as
+  they should.
 * ``make handoff handoff-check`` with ``HANDOFF_TOP_RUN`` and
   ``HANDOFF_TOP_SIGNOFF_RUN`` at R82: the top's LEF (1,119 signal pins,
   none covered), GDS, the three Liberty views of ``make top-views``,
   netlist, SPEF and SDC collected into ``build/handoff`` and the manifest
   (``runs/handoff_manifest.rst``); every view read back and timed,
-  ``handoff-check: every view reads back``. ``handoff-check-broken`` was
-  not run.
+  ``handoff-check: every view reads back``. After R83,
+  ``handoff-check-broken``: the abstract, manifest, parasitics and both
+  Liberty cases failed as they should.
 * ``make budgets-doc``: ``doc/budgets.rst`` written again from this
   hand-off and flat timing.
 
-Not run on this layout: the bank's sign-off (R74's, with its levels
-check passing in this run), ``make -j2 signoff`` as one command, and the
-project checks' broken-input cases above.
+Not run on this layout: the bank's sign-off (R74's stands, and this
+run's levels check passed on it), and ``make -j2 signoff`` as one
+command.

@@ -831,6 +831,16 @@ clocks ("none" below means the stage was not run).
      - 0
      - none
      - 9,014.4 um2 of cells
+   * - R83
+     - both
+     - ccd416f
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -870,7 +880,8 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R75_function_runs_survivors.rst``, ``R76_ci_dry_run.rst``,
 ``R77_function_top_marked_answers.rst``, ``R78_top_hold_stage.rst``,
 ``R79_ci_dry_run.rst``, ``R80_top_routed_wire_eco.rst``,
-``R81_ci_dry_run.rst`` and ``R82_top_wired_eco.rst``. R02 was the first placement of
+``R81_ci_dry_run.rst``, ``R82_top_wired_eco.rst`` and
+``R83_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 

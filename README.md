@@ -168,7 +168,7 @@ ps), every bank instance kept its budgets, the hand-off with the top's
 Liberty views read back, and the bus plan check reads 7 differences, all
 repeater counts and command 7's layers, the lookup response's setup now
 met (+13.4 ps). The bench, coverage, mutants and CI
-pass on this RTL (R77, R79, R81).
+pass on this RTL (R77, R79, R81, R83).
 
 No ECO script or metal-change patch was written for release 1.0's
 databases: both levels were laid out anew, so none is kept.
@@ -359,4 +359,4 @@ of the flow is the only kit used.
 | `make budgets-doc` | the bank's budgets and the measured arrival at each placed instance, `doc/budgets.rst` |
 
 The test command is `make -j3 test`, and `.ci/run` installs what it needs
-and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57, R62, R65, R76, R79, R81).
+and runs it; on a clean checkout it took 10 to 17 minutes (R29, R33, R35, R39, R45, R49, R52, R57, R62, R65, R76, R79, R81, R83).
