@@ -31,6 +31,7 @@ function-bank:
 -include scripts/handoff.mk
 -include scripts/clock_report.mk
 -include scripts/latency.mk
+-include scripts/integration.mk
 
 # The top is not placed in CI, so its early check reads the synthesized netlist.
 early-top-synth: $(BUILD)/tsu_top/1_synth.v

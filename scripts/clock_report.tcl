@@ -27,7 +27,7 @@ proc say {line} {
   puts $report $line
   puts "clock-report: $line"
 }
-say "corner $corner, [file tail $::env(DATABASE)], $source"
+say "corner $corner, [file tail $::env(DATABASE)], $source, constraints [file tail $::env(SDC_FILE)]"
 
 # the bank's own insertion in this corner's view
 set view [read [open $::env(BANK_DIR)/tsu_bank_$corner.lib]]
@@ -155,7 +155,16 @@ foreach {from to} {clk ctl_clk ctl_clk clk} {
     }
     say [format "worst %s slack from %s to %s: %.1f ps at %s" [expr {$delay eq "max" ? "setup" : "hold"}] $from $to \
       [expr {1e12 * [$path slack]}] [get_full_name [$path pin]]]
+    set crossing($from,$to,$delay) [expr {1e12 * [$path slack]}]
   }
+}
+# An earlier ctl_clk edge takes from the hold of paths from ctl_clk to clk
+# and from the setup of paths from clk to ctl_clk; a later one from the
+# setup of the first and the hold of the second.
+if {[array size crossing] == 4} {
+  say [format "ctl_clk edge against the clk edge at the pins, kept by this corner's slacks: at most %.1f ps earlier and %.1f ps later" \
+    [expr {min($crossing(ctl_clk,clk,min), $crossing(clk,ctl_clk,max))}] \
+    [expr {min($crossing(ctl_clk,clk,max), $crossing(clk,ctl_clk,min))}]]
 }
 
 # clock pin slew

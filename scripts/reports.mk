@@ -98,3 +98,12 @@ bus-plan-broken: bus-plan-facts
 
 bus-plan-check: bus-plan-broken
 	$(PYTHON) scripts/bus_plan.py check $(BUS_PLAN) $(BUS_FACTS) --database $(TOP_DB)
+
+# ---------------------------------------------------------------- pins
+
+# The top's pins, clock and reset pins and M9 supply straps, as the chip
+# integration notes give them, read from the top's final database.
+.PHONY: pin-report
+pin-report:
+	@mkdir -p $(CHECK_DIR)
+	DATABASE=$(TOP_DB) $(CHECK_SESSION) -log $(CHECK_DIR)/pin_report.log scripts/pin_report.tcl

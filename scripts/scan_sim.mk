@@ -49,6 +49,7 @@ scan-sim-top:
 	  $(SCAN_TRACE) -log $(SCAN_SIM)/top/trace.log scripts/scan_trace.tcl
 	$(call scan_compile,$(SCAN_SIM)/top,$(SCAN_SIM)/top_bank/netlist_sim.v)
 	$(call scan_shift,$(SCAN_SIM)/top,tsu_top)
+	set -o pipefail; $(PYTHON_EXE) scripts/chain_lengths.py $(SCAN_SIM)/top/chains.txt | tee $(SCAN_SIM)/top/chain_lengths.txt
 
 # Cut one bank chain and swap links between two others in a copy of the
 # bank, and require the shift itself, not only the trace, to fail on each.
