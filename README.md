@@ -345,14 +345,16 @@ of the flow is the only kit used.
 | `make bank-views` | the bank's LEF and its Liberty at each corner, one session each, from the SDC without driving cells, under a set clock edge and from the extracted SPEF read back; both abstracts get their signal pins cut out of the obstructions |
 | `make top-views` | the top's Liberty at each corner from its final database, two sessions each: the extracted SPEF and the clock pins' edge under sign-off's driving cell, then the model without driving cells under that edge |
 | `make abstract-check-broken` | the abstract checks' failing cases: a moved clock pin, and OpenROAD's abstract with its pins covered |
-| `make scan-sim-bank`, `scan-sim-top`, `scan-sim-broken` | scan shift through every chain of a final netlist, and its failing case |
+| `make scan-sim-bank`, `scan-sim-top`, `scan-sim-broken` | scan shift through every chain of a final netlist, and its failing case; at the top, the chain lengths by group (`scripts/chain_lengths.py`) |
 | `make xcheck`, `xcheck-broken` | four-state Icarus run, no control output unknown after reset, and its failing case |
 | `make flat-timing`, `budgets` (and `-broken`) | flat timing of both levels with each bank's parasitics, and the bank's budgets at all eight instances, from the sign-off runs' outputs |
 | `make slvt-share`, `bank-utilization`, `bus-plan`, `bus-plan-check` | SLVT share per level, routed bank utilization, the bus plan table, and its check against the hand-written plan |
 | `make bump-sources` | the top's bump feed points for IR drop, `signoff/tsu_top_bumps.toml` |
 | `make model` | both Murphi models, outside CI |
 | `make images`, `make images-routed` | pictures of the placed levels and of each routed GDS |
-| `make clock-report` | the project's clock report of the top at each corner: register arrivals by tap and by clock gate, the banks' pins and internal insertion, the edge at the bank clock pins, the crossings and the clock pin slew |
+| `make clock-report` | the project's clock report of the top at each corner: register arrivals by tap and by clock gate, the banks' pins and internal insertion, the edge at the bank clock pins, the crossings with the window that their slacks leave the control clock's edge, and the clock pin slew; `CLOCK_SDC` picks the mode |
+| `make pin-report` | the top's pins by side, its clock and reset pins, and its M9 supply straps |
+| `make integration-readings` | the chip integration notes' figures from the top's final database: the sign-off command's clocks and IR drop checks, the clock report in both modes on that run's parasitics, the scan shift with its chain lengths, and the pin report |
 | `make track-budget`, `track-budget-doc` | the spine's and the bank rows' free tracks against the global route's nets, bus by bus, with the congestion map |
 | `make latency` (and `latency-broken`) | the bench's workload, sweep stream and lookup rates on the RTL, on the top's RTL with the bank's final netlist, and on the top's final netlist with the eight banks' inside, against the latency bounds and the rates' lower bounds, with its failing cases |
 | `make handoff`, `handoff-check` (and `-broken`) | the hand-off views of both levels (the top's Liberty included) with a manifest, and each view read back once |
