@@ -10,11 +10,9 @@ socket's clock generator. The block uses M1 to M7 for signals and M8 and
 M9 for its power grid.
 
 The port behaviour is in the Interface chapter and the reasons behind
-each rule are in the Specification. The top's clock, power and IR drop
-figures come from its layout and sign-off run R60, which ends in SIGNOFF
-PASS, its pin positions from R44, whose floorplan and pins every later
-layout keeps, its chains from R60, and the bank's from R26's layout as
-R55 rebuilt it from a clean clone and signed it off.
+each rule are in the Specification. The figures below are of the
+delivered layouts, the top of R82 and the bank of R74, and each names the
+run that read it.
 
 Pins
 ----
@@ -73,11 +71,11 @@ The clock and reset pins lie within the spans above, at these places:
      - 0.032 x 0.069 um
    * - ``ctl_clk``
      - East, M6
-     - y = 127.824 um
+     - y = 117.456 um
      - 0.069 x 0.032 um
    * - ``ctl_rst_n``
      - East, M6
-     - y = 118.608 um
+     - y = 119.376 um
      - 0.069 x 0.032 um
 
 The supply pins are the top's M9 straps, which run north to south over the
@@ -96,7 +94,9 @@ whole height (y = 0.531 to 306.729 um), 1.6 um wide at a 5 um pitch:
      - 98
      - x = 2.432 + 5k um, k = 0 to 97
 
-The positions are read from the top's final layout of R44.
+The positions and straps are those that ``make pin-report`` read on the
+top's routed database as R84 built it again from the delivered sources;
+no later stage moves a pin or an M9 strap.
 
 Clocks
 ------
@@ -129,38 +129,31 @@ never come from an unrelated source.
 
 The block is timed with both clock pins on one edge, within the setup and
 hold uncertainty of 35 ps and 8 ps. Beyond these, the paths between the
-domains keep the hold slack at FF and the setup slack at SS of the
-signed-off layout, which are 2.2 ps and 20.4 ps in release 1.0. Your tree
-must therefore deliver the ``ctl_clk`` edge to its pin at most 2.2 ps
-before the ``clk`` edge and at most 20.4 ps after it.
+domains keep the slack of the delivered layout. A ``ctl_clk`` edge that
+reaches its pin before the ``clk`` edge takes from the hold slack of the
+paths from ``ctl_clk`` to ``clk`` and from the setup slack of those from
+``clk`` to ``ctl_clk``; a later one takes from the setup slack of the
+first and the hold slack of the second. The paths between the domains
+were not timed apart on the delivered layout. Every path of its sign-off
+(R82), in ``func`` and ``shift`` and at each corner, keeps at least
++3.2 ps of hold slack (the least, at FF) and +7.0 ps of setup slack (the
+least, at SS), so the paths between the domains keep at least these too.
+Your tree must therefore deliver the ``ctl_clk`` edge to its pin at most
+3.2 ps before the ``clk`` edge and at most 3.2 ps after it, in both modes.
 
-Each clock has its own tree inside the block. The insertion delays below
-serve each clock's own port budgets. Each is the mean arrival at the
-block's port registers of that clock, the reference against which those
-ports are timed, and your chip tree can treat the clock pin as a sink with
-that insertion delay among the other sinks of the same clock. The offset
+Each clock has its own tree inside the block. The block's port budgets are
+timed against the mean arrival of each clock at the block's registers of
+that clock, and your chip tree can treat the clock pin as a sink with that
+insertion delay among the other sinks of the same clock. The offset
 between the two pins is set by the limits above, not by the difference
-between the two rows.
+between the two insertion delays.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock pin
-     - SS
-     - TT
-     - FF
-   * - ``clk``
-     - 486.3 ps
-     - 370.3 ps
-     - 305.0 ps
-   * - ``ctl_clk``
-     - 477.5 ps
-     - 346.3 ps
-     - 269.5 ps
-
-The values come from R60's sign-off run, with propagated clocks and the
-parasitics of the final layout. The ``clk`` port registers lie within
-26.7 ps of their mean at SS, inside the limit of 58.8 ps (R60).
+The mean arrivals of the delivered top at SS, TT and FF were not measured
+on its layout, and no figure of an earlier layout stands for them. On the
+extracted wires of the delivered top, the ``clk`` registers arrive at
+493.3 to 568.2 ps at SS (R82's clock report), and the ``clk`` port
+registers lie within 36.0 ps of the mean arrival of the ``clk`` registers,
+inside the limit of 58.8 ps (R82's sign-off).
 
 Resets
 ------
@@ -239,7 +232,7 @@ Supply
 
 The block has one supply, ``VDD`` with ``VSS``. Timing is signed off at
 0.63 V (SS, 100 C), and power and IR drop are analysed at 0.7 V (TT, 25 C).
-The workload of the testbench draws 204 mW in R60.
+The workload of the testbench draws 208.8 mW in the top's sign-off (R82).
 
 You feed the block through bumps on M9 on a 40 um grid, 12 columns by 7
 rows, with a 16 um pad each. The grid is centred on the block, and ``VDD``
@@ -278,14 +271,16 @@ drops of the two levels add, the limit is split between them:
      - ``VSS``
    * - ``tsu_bank``
      - 0.5%
-     - 0.22% (1.57 mV), R40
-     - 0.22% (1.54 mV), R40
+     - 0.23% (1.58 mV), R84
+     - 0.22% (1.55 mV), R84
    * - ``tsu_top``, up to the bank pins
      - 2.5%
-     - 2.10% (14.7 mV), R60
-     - 1.55% (10.9 mV), R60
+     - at most 2.13% (14.9 mV), R82
+     - at most 2.13% (14.9 mV), R82
 
-Both levels count each SRAM at 1.5 mW or more. The drop in the chip's own
+The top's sign-off (R82) gave the drop of its worse rail, 2.13% (14.9
+mV); each rail's own drop on the delivered top was not measured. Both
+levels count each SRAM at 1.5 mW or more. The drop in the chip's own
 grid and package, up to the bumps, is not part of these shares.
 
 Sensor site
@@ -307,8 +302,8 @@ width from the east edge and a third of the height from the north edge.
    * - kept clear
      - placement, and routing on M1 to M6
    * - crossing the site
-     - the North port's signal wires on M7 (49 segments in R44), and the
-       ``VDD`` and ``VSS`` straps on M8 and M9
+     - the North port's signal wires on M7, and the ``VDD`` and ``VSS``
+       straps on M8 and M9
 
 No cell, tap cell or filler of the block stands in the site, and its rows
 are cut at its edges. The sensor's own cells and wires on M1 to M6 can
@@ -358,78 +353,80 @@ only, with both clocks at 100 MHz. In functional operation you must hold
      - where
      - clock
      - flops per chain
-   * - 12b to 12b + 11
+   * - 12b to 12b + 10
      - bank b (b = 0 to 7)
      - ``clk``
-     - 348 to 353
-   * - 96 to 126
+     - 366
+   * - 12b + 11
+     - bank b
+     - ``clk``
+     - 356
+   * - 96 to 125
      - top
      - ``clk``
-     - 322 to 329
+     - 349
+   * - 126
+     - top
+     - ``clk``
+     - 322
    * - 127
      - top
      - ``ctl_clk``
      - 100
 
-The chains hold 44,140 flops, and the longest takes 353 shift cycles. The
-lengths are those that the scan shift check traced on R60's final database,
-where every chain shifted its pattern clean. The top's chains are
-stitched again at each layout's clock tree, so their lengths move by a few
-flops from one layout to the next.
+The chains hold 45,948 flops, and the longest takes 366 shift cycles, as
+the scan shift check traced them on the top's final database (R82). The
+length of each chain was traced on both levels built again from the
+delivered sources, the top's where its chains are stitched, at its clock
+tree (R84).
 
 Latency on the delivered netlists
 ---------------------------------
 
 The testbench's latency and throughput figures hold on the final netlists,
-not only on the RTL. ``make latency`` runs the workload and the sweep stream
-on three builds (the RTL, the top's RTL with the bank's final netlist in all
-eight banks, and the top's final netlist with the bank's final netlist in
-its eight black boxes) and fails when a figure misses its bound or is
-missing. The netlists are simulated with Verilator and cell models taken
-from the kit's Liberty files, without cell delays, so these runs show the
-cycle behaviour of the netlists and leave timing to sign-off. The top's
-build takes about five minutes on three threads, and its two runs about
-40 s. One ``make latency`` on the netlists of R44 (top) and R26 (bank)
-gave:
+not only on the RTL. ``make latency`` runs the workload, the sweep stream
+and the lookup rate streams on three builds (the RTL, the top's RTL with
+the bank's final netlist in all eight banks, and the top's final netlist
+with the bank's final netlist in its eight black boxes) and fails when a
+figure misses its bound or is missing. The netlists are simulated with
+Verilator and cell models taken from the kit's Liberty files, without
+cell delays, so these runs show the cycle behaviour of the netlists and
+leave timing to sign-off.
+
+On the delivered netlists, R82's top with R74's bank in its eight banks
+(``make latency-top-netlist``, R82):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - bound
-     - RTL
-     - bank netlist
-     - top netlist
+     - delivered netlists
    * - ``inv_latency_cycles``
-     - 14
-     - 12
-     - 12
+     - at most 14
      - 12
    * - ``lookup_latency_cycles``
-     - 13
-     - 12
-     - 12
+     - at most 13
      - 12
    * - ``inv_interval_cycles``
-     - 2
-     - 1.392
-     - 1.392
-     - 1.393
+     - at most 2
+     - 1.397
    * - ``sweep_cycles``
-     - 300
-     - 144
-     - 144
-     - 146
+     - at most 300
+     - 147
+   * - ``lookup_rate_spread``, lookups a cycle with the banks in turn
+     - at least 0.995
+     - 1.000
+   * - ``lookup_rate_two_banks``, with two banks in turn
+     - at least 0.885
+     - 0.890
+   * - ``lookup_rate_one_bank``, with one bank
+     - at least 0.444
+     - 0.446
 
-On the delivered netlists, R60's top with R55's bank in its eight
-banks (``make latency-top-netlist``), the figures are 12, 12, 1.394 and
-144 cycles, each within its bound.
-
-The two latencies are measured with nothing else in the design and are
-the same in every build. The interval and the sweep come from random
-traffic, which depends on the order in which the simulator runs the
-bench's processes that wake on the same edge. That order changes from one
+The two latencies and the three lookup rates are measured with no other
+traffic. The interval and the sweep come from random traffic,
+which depends on the order in which the simulator runs the bench's
+processes that wake on the same edge. That order can change from one
 build to the next, even with the same sources in another folder, so the
-traffic and these two figures change a little. The same targets run in
-another folder gave 1.395 and 147 for the RTL and the bank netlist, the
-figures of the sign-off runs, and again 1.393 and 146 for the top netlist.
+traffic and these two figures can change a little from build to build.
