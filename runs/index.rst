@@ -841,6 +841,26 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R84
+     - both
+     - 6e6c2a7
+     - the top's wired ECO, cut off in its detailed route
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R85
+     - both
+     - a77d3c7
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -880,8 +900,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R75_function_runs_survivors.rst``, ``R76_ci_dry_run.rst``,
 ``R77_function_top_marked_answers.rst``, ``R78_top_hold_stage.rst``,
 ``R79_ci_dry_run.rst``, ``R80_top_routed_wire_eco.rst``,
-``R81_ci_dry_run.rst``, ``R82_top_wired_eco.rst`` and
-``R83_ci_dry_run.rst``. R02 was the first placement of
+``R81_ci_dry_run.rst``, ``R82_top_wired_eco.rst``,
+``R83_ci_dry_run.rst``, ``R84_rebuild_and_integration_readings.rst`` and
+``R85_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
@@ -897,4 +918,4 @@ to M7 only, and ``images/tsu_top_route_r78.png`` from R78's, ``images/tsu_top_ro
 and ``images/tsu_top_congestion.png`` the congestion map of R48's global
 route, drawn by ``make track-budget`` (``scripts/congestion_map.py``). ``signoff.csv`` holds the figures
 written by ``signoff run --record``, each level's from its last recording
-run (the top's from R60, the bank's from R74).
+run (the top's from R82, the bank's from R74).

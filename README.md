@@ -210,7 +210,15 @@ Open, in `signoff/pending`: the top's hold repair by more delay cells
 than the clock tree aimed at; and `make -j2 signoff` as one command
 within five hours, not yet run on the current RTL. The bus plan check
 fails on 7 differences of the layout against the plan's repeater ranges
-and command 7's layers (R82).
+and command 7's layers (R82). The chip integration notes give the
+delivered layouts' figures, but not yet the top's mean clock arrivals, the
+window between its clock pins from the crossings' own slacks (R82's worst
+slacks bound it at 3.2 ps either way) or each of its rails' drop: the
+delivered top's database was gone from the build machine, and R84's
+rebuild of both levels from the committed sources (the bank equal to
+R74's in netlist, abstract and views, the top equal to R78's figures at
+every stage it reached) has not yet reached the final database on which
+`make integration-readings` reads them.
 
 How the top was closed. R60 gave the channel between banks 5 and 6, where
 the clk pin, the trunk's riser and the lookup port's registers lie, a
@@ -309,7 +317,10 @@ that the ECO clocks earlier (R82). The check that a repair made only
 threshold swaps of one footprint is written out three times, in
 `eco.tcl`, `eco_route.tcl` and `eco_swap.tcl`; moving it into
 `eco_common.tcl` would run the top's ECO stages again, and was left for
-the next layout. Timing read in the session that made the
+the next layout. The GDS and SPEF that the flow and the sign-off
+command write carry the time they were written, so a layout built again
+can be compared with the hand-off manifest's SHA-256 only through its
+netlist, abstract and timing views (R84). Timing read in the session that made the
 incremental routes of the global route stage differs from a fresh
 session on its database: in R78 the stage had the top's registers at
 485 to 544 ps after its trim and hold misses down to -112.7 ps, where a
