@@ -214,11 +214,12 @@ and command 7's layers (R82). The chip integration notes give the
 delivered layouts' figures, but not yet the top's mean clock arrivals, the
 window between its clock pins from the crossings' own slacks (R82's worst
 slacks bound it at 3.2 ps either way) or each of its rails' drop: the
-delivered top's database was gone from the build machine, and R84's
-rebuild of both levels from the committed sources (the bank equal to
-R74's in netlist, abstract and views, the top equal to R78's figures at
-every stage it reached) has not yet reached the final database on which
-`make integration-readings` reads them.
+delivered top's database was gone from the build machine, and neither
+rebuild of both levels from the committed sources (R84, R86: the bank
+equal to R74's in netlist, abstract and views, the top equal to R78's
+figures at every stage it reached) has yet reached the final database on
+which `make integration-readings` reads them: the two levels take six to
+seven hours from an empty build folder to that database (R84, R86).
 
 How the top was closed. R60 gave the channel between banks 5 and 6, where
 the clk pin, the trunk's riser and the lookup port's registers lie, a
