@@ -861,6 +861,26 @@ clocks ("none" below means the stage was not run).
      - none
      - none
      - none
+   * - R86
+     - both
+     - cae8db5
+     - the top's hold stage, stopped while it ran
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - R87
+     - both
+     - 3190171
+     - CI on a clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R04_bench_speed.rst``, ``R05_function_top.rst``,
@@ -901,8 +921,9 @@ Records: ``R01_bank_first_synthesis.rst``, ``R03_top_first_synthesis.rst``,
 ``R77_function_top_marked_answers.rst``, ``R78_top_hold_stage.rst``,
 ``R79_ci_dry_run.rst``, ``R80_top_routed_wire_eco.rst``,
 ``R81_ci_dry_run.rst``, ``R82_top_wired_eco.rst``,
-``R83_ci_dry_run.rst``, ``R84_rebuild_and_integration_readings.rst`` and
-``R85_ci_dry_run.rst``. R02 was the first placement of
+``R83_ci_dry_run.rst``, ``R84_rebuild_and_integration_readings.rst``,
+``R85_ci_dry_run.rst``, ``R86_rebuild_again.rst`` and
+``R87_ci_dry_run.rst``. R02 was the first placement of
 the bank, superseded by R07 with the same floorplan rule; its figures are in
 the table only.
 
